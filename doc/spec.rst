@@ -1,13 +1,106 @@
-=============================
+====================
 vdp decode processor
-=============================
+====================
 
-The vdp block is the H.264 decode processor of the video subsystem. It decodes
-Constrained Baseline profile streams, 8-bit 4:2:0, and its results are
-bit-exact against the reference model in ``model/``. Program code runs on a
-five-stage RV32I pipeline. The custom-0 to custom-3 opcodes drive four
-execution units (CAVLC, transform, interpolator, permute) that share eight
-128-bit packed registers. The block is hardened as one flat macro at 891 MHz.
+The vdp block is one of the four H.264 decode processors of the video
+subsystem. It decodes Constrained Baseline profile streams, 8-bit 4:2:0, and
+its results are bit-exact against the reference model in ``model/``. Program
+code runs on a five-stage RV32I pipeline. The custom-0 to custom-3 opcodes
+drive four execution units (CAVLC, transform, interpolator, permute) that share
+eight 128-bit packed registers. The block is hardened as one flat ASAP7 macro
+(top module ``vdp``) for 891 MHz at SS, 0.63 V, 100 C.
+
+Block overview
+==============
+
+Units
+-----
+
+============================ ========== ============================================================
+Unit                         Opcode     Function
+============================ ========== ============================================================
+front end                    RV32I      fetch, decode, scalar register file, hazard and scoreboard
+                                        checks, register-port bridge
+scalar ALU                   RV32I      arithmetic, branch resolution, data-memory address
+load and store unit          RV32I,     scalar loads and stores, ``pld`` and ``pst``, the data memory
+                             custom-3
+packed register file                    ``p0`` to ``p7``, two read ports and one write port, built
+                                        from clock-gated flops
+permute unit                 custom-3   transpose, inverse zigzag scan, byte alignment, pass-through,
+                                        packed moves, ring loads, pixel output, unit registers
+CAVLC unit                   custom-0   bitstream FIFO, 64-bit window, syntax element decode,
+                                        coefficient staging and flush
+transform unit               custom-1   dequantization, inverse 4x4 and Hadamard transforms,
+                                        reconstruction
+interpolator                 custom-2   6-tap luma and bilinear chroma filters, ``INTERP_LANES``
+                                        lanes
+reference fill                          writes the reference ring from the ``rf_`` port
+pixel FIFO                              holds reconstructed words for the ``px_`` port
+============================ ========== ============================================================
+
+Every packed operand passes through the permute unit. Its input is a 256-bit
+operand pair taken from the two packed read ports, the bypass network, the
+reference ring or the coefficient buffer, and it is one cycle, register to
+register. Its result register feeds the packed write port, the transform unit,
+the interpolator, the data memory and the pixel FIFO.
+
+Data flow
+---------
+
+Residual data enters at the ``bs_`` port and passes through the bitstream
+FIFO into the CAVLC window. Each decode places a coefficient in a 256-bit
+staging register at its scan index, and ``cflush`` writes the staged block to
+one word of the coefficient buffer. The transform unit reads the word back
+through the permute unit, which applies the inverse zigzag scan. It
+dequantizes and inverse-transforms the block, adds the prediction operand and
+clips to 8 bits, so a reconstructed 4x4 block costs one packed write and the
+residual never passes through the register file.
+
+Prediction data is fetched on request. The program posts each request in the
+mailbox registers, and the host reads it through the register port and has
+the frame fetch unit send the reference block to the ``rf_`` port, which
+writes it into the reference ring. An interpolator instruction reads one
+reference row from the ring, the permute unit aligns it, and the interpolator
+writes its filtered pixels into a packed register. That register is the
+prediction operand of the following ``xrec``.
+
+Reconstructed blocks leave through ``pxout``, which pushes a packed register
+into the pixel FIFO. The FIFO drives the ``px_`` port to the deblocking
+filter.
+
+Pipeline
+--------
+
+======= ============================================ ====================================================
+Stage   Scalar work                                  Packed work
+======= ============================================ ====================================================
+IF      PC to the instruction SRAMs
+ID      decode, scalar register file read, hazard    packed register file read, operand select,
+        and scoreboard checks                        coefficient and ring addresses to their SRAMs
+EX      ALU, branch resolution, data-memory address  permute unit, CAVLC decode
+MEM     data-memory access                           first stage of the transform and interpolator
+WB      scalar register write                        packed register write of one- and two-cycle
+                                                     operations
+======= ============================================ ====================================================
+
+The scalar register file has 31 registers of 32 bits. Branches resolve in EX.
+Scalar ALU and permute results return to the EX operand registers in the
+following cycle, and this single-cycle bypass loop sets the clock frequency.
+Operands in ID are selected from the register file, the EX result, the MEM
+result (load data) and the data being written. A scalar load reads the data
+SRAM in MEM and reaches a dependent instruction two cycles after issue, with
+one stall cycle.
+
+Packed accesses to the ring and the coefficient buffer take their address in
+ID from a pointer register of the load unit plus the instruction's
+immediate. No scalar operand lies on an SRAM address path. Their data leaves
+the synchronous SRAM output in EX and enters the permute unit directly.
+
+Units whose latency is longer than the pipeline write through the one packed
+write port at a fixed cycle after EX. The issue logic keeps a reservation of
+that port by cycle and a scoreboard of pending packed destinations. Every
+stall is decided in ID, and an instruction that has left ID completes with
+fixed timing, so no instruction is held after its SRAM read has been issued.
 
 Programming model
 =================
@@ -15,20 +108,20 @@ Programming model
 Registers
 ---------
 
-============ ======== ===============================================
-Register     Width    Contents
-============ ======== ===============================================
-``x0``       32       reads as zero
-``x1``-x31   32       scalar registers
-``p0``-p7    128      packed registers
-``pc``       12       byte address into the instruction memory
-============ ======== ===============================================
+================= ===== ========================================
+Register          Width Contents
+================= ===== ========================================
+``x0``            32    reads as zero
+``x1`` to ``x31`` 32    scalar registers
+``p0`` to ``p7``  128   packed registers
+``pc``            12    byte address into the instruction memory
+================= ===== ========================================
 
 Byte *i* of a packed register is bits ``[8i+7:8i]``. A 16-bit element *k* is
 bits ``[16k+15:16k]`` and is signed where it holds a coefficient. A 4x4 pixel
 block is held in raster order, pixel (row *r*, column *c*) in byte ``4r+c``.
-A 4x4 block of 16-bit elements spans a register pair: the lower register of
-the pair holds rows 0 and 1 (elements 0 to 7), the upper one rows 2 and 3.
+A 4x4 block of 16-bit elements spans a register pair. The lower register of
+the pair holds rows 0 and 1 (elements 0 to 7), and the upper one rows 2 and 3.
 
 The two operands of a packed operation form a 256-bit pair ``X = {pb, pa}``,
 in which ``pa`` is bytes 0 to 15 and elements 0 to 7, and ``pb`` is bytes 16
@@ -37,35 +130,56 @@ to 31 and elements 8 to 15.
 Memories
 --------
 
-==================== ============ ==================================================
-Memory               Size         Access
-==================== ============ ==================================================
-instruction memory   1024 x 32    fetch; written from the register port while halted
-data memory          256 x 128    scalar loads and stores, packed ``pld`` and ``pst``
-coefficient buffer   64 x 256     CAVLC ``cflush`` writes, transform reads
-reference ring       512 x 128    reference fill writes, ``rld`` and interpolator reads
-==================== ============ ==================================================
+==================== ============ ======================= ==================================================
+Memory               Size         Macros                  Access
+==================== ============ ======================= ==================================================
+instruction memory   1024 x 32    two fakeram_256x64      fetch, written from the register port while halted
+data memory          256 x 128    one fakeram_256x128     scalar loads and stores, packed ``pld`` and ``pst``
+coefficient buffer   64 x 256     one fakeram7_64x256     CAVLC ``cflush`` writes, transform reads
+reference ring       512 x 128    two fakeram_256x128     reference fill writes, ``rld`` and interpolator
+                                                          reads
+==================== ============ ======================= ==================================================
+
+Every macro is instantiated through a wrapper (``vdp_sram_imem``,
+``vdp_sram_word``, ``vdp_sram_coef``). The macros are single-port and
+synchronous, and none has a write mask. Read data is valid in the cycle after
+the address, and it is unknown after a cycle with the chip enable low.
+
+The instruction memory holds two instructions in each 64-bit word, and the
+word address selects the macro by its top bit. Instruction *n* is in word
+``n / 2``, in bits ``[31:0]`` for even *n* and ``[63:32]`` for odd *n*.
+Because the register port writes 32 bits at a time, programs are loaded in
+pairs (see the interface document, section Program load).
 
 Scalar addresses select a byte of the 4 KB data memory by bits ``[11:0]``.
 Higher bits are ignored. Memory is little-endian. A halfword or word access
 whose address is not aligned to its size is aligned down to that size. The
-instruction memory cannot be read by loads.
+instruction memory cannot be read by loads. A scalar store is a
+read-modify-write of the 128-bit word and takes one stall cycle. A load that
+follows a store to the same word receives the stored data.
 
 The coefficient buffer has two halves of 32 words. Each word holds the 16
 coefficients of one 4x4 block in scan order, coefficient *k* in element *k*.
 The unit register ``COEF_SEL`` chooses the half that the transform reads. The
-CAVLC unit writes the other half.
+CAVLC unit writes the other half, so the buffer is double-buffered per
+macroblock.
 
 The reference ring holds 8 KB of reference pixels as 512 words of 16 bytes. A
 ring byte address is 13 bits wide and wraps. Word *w* lies at bytes ``16w`` to
-``16w+15``.
+``16w+15``, in bank ``w[0]`` at address ``w[8:1]``. An unaligned 16-byte row
+therefore takes one word from each bank in the same cycle, and the permute
+unit aligns it.
+
+The macros have typical-corner Liberty only, so their timing is derated by 10%
+at the slow and fast corners. Every timing figure that rests on them is an
+estimate.
 
 Halt and start
 --------------
 
-After reset the core is halted. A write to the ``START`` register of the
-register port starts it at the given byte address, if it is halted. The core
-halts on ``ecall`` or ``ebreak``, and on an instruction that it does not
+After a core reset the core is halted. A write to the ``START`` register of
+the register port starts it at the given byte address, if it is halted. The
+core halts on ``ecall`` or ``ebreak``, and on an instruction that it does not
 implement, which also sets ``STATUS.ERROR``. Instructions ahead of the one that
 halts complete. ``fence`` and ``fence.i`` execute as no-ops.
 
@@ -119,14 +233,14 @@ decode reads its bits from the front of a 64-bit window and removes them.
 ``ctok`` selects the coeff_token table from the block type and nC, as the
 H.264 standard's CAVLC residual syntax defines it:
 
-==== ==================== ============= ===========
-t    Block                maxNumCoeff   startIdx
-==== ==================== ============= ===========
-0    luma 4x4             16            0
-1    AC (Intra16x16, chroma) 15         1
-2    chroma DC, 4:2:0     4             0
-3    Intra16x16 luma DC   16            0
-==== ==================== ============= ===========
+==== ======================= ============= ===========
+t    Block                   maxNumCoeff   startIdx
+==== ======================= ============= ===========
+0    luma 4x4                16            0
+1    AC (Intra16x16, chroma) 15            1
+2    chroma DC, 4:2:0        4             0
+3    Intra16x16 luma DC      16            0
+==== ======================= ============= ===========
 
 For t = 2 the nC = -1 table is used and ``rs1`` is ignored. Otherwise ``rs1``
 holds nC from 0 to 16. ``rd`` receives ``TotalCoeff | TrailingOnes << 8``.
@@ -230,12 +344,12 @@ selects a block's DC value.
 Interpolator (custom-2)
 -----------------------
 
-====== ======================= ================================================
-funct3 Syntax                  Operation
-====== ======================= ================================================
-0      ``iluma pd, g, dx, dy``  6-tap luma row, quarter-sample position
+====== ========================= ================================================
+funct3 Syntax                    Operation
+====== ========================= ================================================
+0      ``iluma pd, g, dx, dy``   6-tap luma row, quarter-sample position
 1      ``ichroma pd, g, dx, dy`` bilinear chroma row, eighth-sample position
-====== ======================= ================================================
+====== ========================= ================================================
 
 Fields: lane group ``g = inst[11:10]``, first row ``inst[15]``, ``dx =
 inst[18:16]``, ``dy = inst[21:19]``, ring offset ``inst[31:22]`` (signed). Luma
@@ -266,18 +380,18 @@ keep their values.
 Permute unit (custom-3)
 -----------------------
 
-====== ======================== ===================================================
-funct3 Syntax                   Operation
-====== ======================== ===================================================
+====== ========================= ===================================================
+funct3 Syntax                    Operation
+====== ========================= ===================================================
 0      ``perm pd, pa, pb, f, q`` permute, function ``f = inst[31:29]``, parameter
-                                ``q = inst[28:25]``, see below
-1      ``rld pd, imm``          16 bytes at ring byte address ``REF_BASE + imm``
-2      ``pld pd, imm(rs1)``     data-memory word at ``(rs1 + imm)[11:4]``
-3      ``pst pb, imm(rs1)``     stores ``pb`` at ``(rs1 + imm)[11:4]``, S-type immediate
-4      ``pxout pa``             pushes ``pa`` to the pixel output FIFO
-5      ``vset sel, rs1``        writes ``rs1`` to unit register ``sel = inst[31:20]``
-6      ``vget rd, sel``         reads unit register ``sel`` into ``rd``
-====== ======================== ===================================================
+                                 ``q = inst[28:25]``, see below
+1      ``rld pd, imm``           16 bytes at ring byte address ``REF_BASE + imm``
+2      ``pld pd, imm(rs1)``      data-memory word at ``(rs1 + imm)[11:4]``
+3      ``pst pb, imm(rs1)``      stores ``pb`` at ``(rs1 + imm)[11:4]``, S-type immediate
+4      ``pxout pa``              pushes ``pa`` to the pixel output FIFO
+5      ``vset sel, rs1``         writes ``rs1`` to unit register ``sel = inst[31:20]``
+6      ``vget rd, sel``          reads unit register ``sel`` into ``rd``
+====== ========================= ===================================================
 
 ``perm`` functions, ``f = inst[31:29]`` and ``q = inst[28:25]``:
 
@@ -327,22 +441,19 @@ Hazards and timing
 Every instruction sees the results of all earlier ones. All stalls are decided
 in ID. Once an instruction leaves ID it completes with fixed timing.
 
-============================ ====================================================
-Condition in ID              Stall
-============================ ====================================================
-scalar source from a load or
-CAVLC result in EX           one cycle
-packed source in flight      until its write is at WB or being written
-destination write in flight  until the earlier write is done
-write-port slot taken        until the slot of the instruction is free
-scalar store in EX           one cycle (read-modify-write of the data word)
-transform read while a
-``cflush`` is in EX          one cycle
-ring word not yet filled     until the fill has written every word the read uses
-pixel FIFO without a free
-entry (pushes in flight count) until an entry frees
-CAVLC window short           until the window holds the longest code
-============================ ====================================================
+======================================================== ===================================================
+Condition in ID                                          Stall
+======================================================== ===================================================
+scalar source from a load or CAVLC result in EX          one cycle
+packed source in flight                                  until its write is at WB or being written
+destination write in flight                              until the earlier write is done
+write-port slot taken                                    until the slot of the instruction is free
+scalar store in EX                                       one cycle (read-modify-write of the data word)
+transform read while a ``cflush`` is in EX               one cycle
+ring word not yet filled                                 until the fill has written every word the read uses
+pixel FIFO without a free entry (pushes in flight count) until an entry frees
+CAVLC window short                                       until the window holds the longest code
+======================================================== ===================================================
 
 A ring read uses word ``w`` of its start address, and word ``w + 1`` only if
 its bytes reach past word ``w``: ``rld`` with a nonzero offset, a luma row if
@@ -361,25 +472,387 @@ Instruction                                Write cycle
 ``iluma``, ``ichroma``                     EX + 6
 ========================================== ============
 
-Register port
-=============
 
-The register port addresses 32-bit registers by ``reg_addr[11:0]``.
+Throughput
+==========
 
-=============== =========== ====== ==================================================
-Address         Name        Access Contents
-=============== =========== ====== ==================================================
-0x000 to 0x3FF  IMEM        w      instruction *n* at address *n*, loaded in pairs
-0x400           START       rw     write: starts the core at this byte address if halted
-0x401           STATUS      r      bit 0 HALTED, bit 1 ERROR, bit 2 BS_END
-0x402           BS_END      rw     bit 0: the host has sent the last bitstream word
-0x404 to 0x407  MBOX0-3     r      fetch request words written by the program
-0x408           MBOX_COUNT  r      fetch requests posted
-0x409           MBOX_DONE   rw     fetch requests completed by the host
-=============== =========== ====== ==================================================
+Transform
+---------
 
-Unlisted addresses read as zero and ignore writes. IMEM reads as zero.
-Instruction writes are accepted only while the core is halted. A write at an
-even address is held by the bridge. The following write at the odd address
-writes both to the instruction memory as one 64-bit word. A program of odd
-length is padded with a ``nop``.
+A transform instruction issues as two operations in consecutive cycles. The
+next transform can issue in the cycle after the second operation, so the
+unit finishes one 4x4 block every two cycles, and a burst of ``xrec``
+instructions writes one reconstructed block every two cycles through the one
+packed write port. The 24 residual blocks of a macroblock take 48 issue
+cycles, plus two for each DC transform.
+
+Interpolator
+------------
+
+The interpolator keeps five rows of samples and horizontal intermediates, so
+every position, including the vertical, centre and quarter-sample ones,
+produces ``L`` pixels a cycle in steady state, one row instruction a cycle.
+The first five rows fed for a luma partition, and the first row for a chroma
+partition, fill the history and produce no result. This lowers the rate over
+a whole partition.
+
+A partition of width *W* and height *H* is filtered in ``ceil(W / L)``
+strips of ``L`` columns. Each strip starts with the first-row bit set, so it
+fills the history again, and takes one row instruction for each row::
+
+    luma cycles   = ceil(W / L) * (H + 5)
+    chroma cycles = ceil(W / L) * (H + 1)
+    rate          = W * H / cycles
+
+For example, a 16x16 luma partition at ``L = 8`` takes two strips of 21 rows,
+or 42 cycles, which gives 256 / 42 = 6.1 pixels a cycle. The luma rates are:
+
+========= ====== ============ ====== ============== ================
+Partition L      Strips       Cycles Pixels a cycle Pixels a lane
+========= ====== ============ ====== ============== ================
+16x16     8      2 of 21 rows 42     6.1            0.76
+8x8       8      1 of 13 rows 13     4.9            0.62
+4x4       8      1 of 9 rows  9      1.8            0.22
+16x16     4      4 of 21 rows 84     3.0            0.76
+8x8       4      2 of 13 rows 26     2.5            0.62
+4x4       4      1 of 9 rows  9      1.8            0.44
+========= ====== ============ ====== ============== ================
+
+Lane count
+----------
+
+``INTERP_LANES`` is 4 or 8. A luma row of ``L + 5`` samples must fit in the
+17 bytes that the 32-byte window guarantees at any offset, which allows at
+most 12 lanes. The steady-state rate of ``L`` pixels a cycle is reached only
+on partitions whose width is a multiple of ``L``, and the legal luma widths
+are 4, 8 and 16. A count of 12, for example, would fill only 16 of 24 lanes
+on a 16-wide partition. Counts of 4 and 8 reach the full rate on the 8- and
+16-wide partitions, and 4 also on the 4-wide ones. The rate is measured on
+legal widths.
+
+The count is set in ``vdp_pkg`` (8 by default) after the first synthesis, to
+the value of the two that brings the cell count nearest 50,000. The choice and
+its cell counts are recorded in ``runs/``.
+
+Interfaces
+==========
+
+================ ====================================== ====== =========== ==========================
+Interface        Ports                                  Edge   Clock       Transfer
+================ ====================================== ====== =========== ==========================
+bitstream        ``bs_valid``, ``bs_data[31:0]``,       north  ``clk``     valid/ready, into the
+                 ``bs_ready``                                              block
+register port    ``reg_req``, ``reg_we``,               north  ``reg_clk`` four-phase
+                 ``reg_addr[11:0]``,                                       request/acknowledge
+                 ``reg_wdata[31:0]``, ``reg_ack``,
+                 ``reg_rdata[31:0]``
+reference fill   ``rf_valid``, ``rf_data[127:0]``,      west   ``clk``     valid/ready, into the
+                 ``rf_ready``                                              block
+pixel output     ``px_valid``, ``px_data[127:0]``,      east   ``clk``     valid/ready, out of the
+                 ``px_ready``                                              block
+scan             ``scan_en``, ``scan_mode``,            south  both        scan shift
+                 ``scan_in[7:0]``, ``scan_out[7:0]``
+================ ====================================== ====== =========== ==========================
+
+Every input is registered at the boundary with no logic between the pin and
+its flop. ``bs_ready`` and ``rf_ready`` are driven from flops through skid
+buffers. ``px_ready`` is the one input that is not registered first, because
+a registered ready cannot carry a valid/ready transfer from the sending side.
+It drives the load enable of the pixel output register directly.
+
+The register port loads the program, starts the core, reports its status,
+carries ``BS_END`` from the host and serves the fetch request mailbox. The
+ports, the register map, the transfer rules and the outcome of every pair of
+requests that can meet are specified in the interface document.
+
+Clocks and modes
+================
+
+=========== =========== ================= ========== ================= ================
+Clock       Port        Functional        Scan shift Setup uncertainty Hold uncertainty
+=========== =========== ================= ========== ================= ================
+``clk``     ``clk``     1122 ps (891 MHz) 10 ns      35 ps             8 ps
+``reg_clk`` ``reg_clk`` 5000 ps (200 MHz) 10 ns      150 ps            8 ps
+=========== =========== ================= ========== ================= ================
+
+The core clock is six times the 148.5 MHz pixel clock, so the subsystem runs
+all its blocks from one PLL. The register-port clock is asynchronous to it.
+The SDC clock names equal the port names, and no other clock is created.
+
+There are two modes, each with its own SDC:
+
+* ``func``, in which ``scan_en`` and ``scan_mode`` are held at 0 by case
+  analysis.
+* ``shift``, in which both are held at 1 and both clocks run at 100 MHz.
+
+The uncertainties apply in both modes. Setup is checked at SS with a 5% OCV
+derate, and hold at SS and FF.
+
+In ``func``, paths between ``clk`` and ``reg_clk`` and from the reset pins
+into their synchronizers are bounded by ``set_max_delay`` of 1122 ps with
+``-ignore_clock_latency``, and their hold checks are removed. Every such path
+ends on the first stage of a synchronizer. No multicycle path is planned. Any
+that is added needs a proof or a testbench assertion.
+
+Resets
+======
+
+Scheme
+------
+
+Each domain has its own active-low reset pin, ``rst_n`` for ``clk`` and
+``reg_rst_n`` for ``reg_clk``. A reset pin is an asynchronous input. No ASAP7
+scan flop has an asynchronous reset, so every reset is synchronized and then
+applied synchronously. Each pin feeds two synchronizers, one in its own
+domain and one in the other:
+
+======================= ============= =========== =============================================
+Instance                Pin           Clock       Output
+======================= ============= =========== =============================================
+``u_core_reset_sync``   ``rst_n``     ``clk``     core logic reset and core port enable
+``u_reg_reset_sync``    ``reg_rst_n`` ``reg_clk`` register-port logic reset and port enable
+``u_core_reset_to_reg`` ``rst_n``     ``reg_clk`` holds the ``reg_clk`` side of the bridge idle
+``u_reg_reset_to_core`` ``reg_rst_n`` ``clk``     holds the ``clk`` side of the bridge idle
+======================= ============= =========== =============================================
+
+Each synchronizer (``vdp_reset_sync``) is three flops in a chain. The first
+stage samples the pin and is read by nothing but the second stage. The second
+stage is the port enable, which forces every handshake of the domain low
+(``bs_ready``, ``rf_ready``, ``px_valid`` and ``reg_ack``). The third stage
+is the logic reset. Handshakes therefore drop one cycle before the logic
+enters reset, and no handshake completes in the first cycle of reset or
+while the logic is in reset. On release the port enable rises one cycle
+before the logic leaves reset. A port accepts its first transfer no earlier
+than the cycle after the port enable rises, which is the first cycle with the
+logic out of reset.
+
+The synchronizer flops have no reset of their own. They shift in zeros while
+the pin is low and ones once it is high. Every clock gate's enable is forced
+on while its domain's reset is asserted, so that gated flops see the edges
+that clear them. Only control state (valid bits, counters, pointers and state
+machines) is reset. The wide data registers and the memories are not.
+
+The cross-domain synchronizers keep the far side of the register-port bridge
+idle while either side is in reset. A register-port request that meets a core
+reset is acknowledged only after the core has left reset and the request has
+completed there.
+
+In ``scan_mode`` the synchronizers are bypassed: the logic reset follows the
+inverted pin and the port enable follows the pin, so the tester controls the
+reset directly.
+
+Minimum length
+--------------
+
+Each reset pin must be held low for at least 40 ns, alone or together with
+the other, from any start state. The minimum is set so that, by the time the
+pin rises, every domain that the pin reaches is in reset, the bridge
+handshake is idle on both sides and the deepest pipeline has been cleared.
+The state at release then does not depend on the start state or on when the
+pin fell.
+
+Both pins reach ``reg_clk``, the slower clock, so the length is counted in
+its periods:
+
++---------------------------------------------------------------+-----------------+
+| Step                                                          | reg_clk periods |
++===============================================================+=================+
+| The first edge after the pin falls may miss it (setup, or a   | 1               |
+| metastable first stage that settles high).                    |                 |
++---------------------------------------------------------------+-----------------+
+| Three synchronizer stages, after which the logic reset is     | 3               |
+| asserted.                                                     |                 |
++---------------------------------------------------------------+-----------------+
+| Bridge handshake. The request or acknowledge level that the   | 3               |
+| reset clears on one side crosses the two-stage synchronizer   |                 |
+| to the other side (one capture edge and two stages).          |                 |
++---------------------------------------------------------------+-----------------+
+| One edge with the logic reset asserted and every clock gate   | 1               |
+| open clears the control state. This includes the deepest core |                 |
+| pipeline (the packed write at EX + 7), because every stage    |                 |
+| of it carries a valid bit that the reset clears.              |                 |
++---------------------------------------------------------------+-----------------+
+| Total                                                         | 8               |
++---------------------------------------------------------------+-----------------+
+
+Eight periods of 5 ns give 40 ns. The steps are added as if they ran one
+after another, although some of them overlap, so the figure has margin. In
+core clock periods 40 ns rounds up to 36 periods (36 x 1122 ps = 40.4 ns).
+The synchronizers in ``clk`` assert their reset within four core periods
+(4.5 ns), well inside this time.
+
+Both clocks must run while either reset is held, because every reset acts
+through clock edges in both domains.
+
+Timing budgets
+==============
+
+The port budgets are input and output delays counted from the mean clock
+arrival at the registers. The internal margin of a port path is the period
+less the external budget and the setup uncertainty, for the bitstream
+1122 - 450 - 35 = 637 ps:
+
+================ ======== ========== ================= ===============
+Interface        Period   Budget     Setup uncertainty Internal margin
+================ ======== ========== ================= ===============
+bitstream        1122 ps  450 ps     35 ps             637 ps
+reference fill   1122 ps  560 ps     35 ps             527 ps
+pixel output     1122 ps  505 ps     35 ps             582 ps
+register port    5000 ps  2000 ps    150 ps            2850 ps
+================ ======== ========== ================= ===============
+
+These margins are before the 5% derate, which the timing run applies on top.
+The budget of each interface applies to its inputs and its outputs alike,
+including the ready signal that returns against the data. The reference fill
+has the largest budget because the frame fetch unit sits across the
+subsystem. The tightest port path is ``px_ready``, which must reach the load
+enable of the 128-bit pixel output register within 582 ps.
+
+Registers on port paths arrive within 30 ps of the mean clock arrival at
+every corner. This keeps the budgets valid against the mean and is tighter
+than the 80 ps skew cap.
+
+The reset pins carry no input delay in ``func``. They are bounded as
+asynchronous inputs into their synchronizers, and in ``shift`` they are test
+inputs under the scan budget. The scan ports take 30% of the period in every
+mode, 3 ns in ``shift``.
+
+Scan and clock gating
+=====================
+
+Every flop is a scan flop. The ASAP7 scan flop (``SDFH``) has only a QN
+output, so each chain inverts along its length. There are eight chains.
+Chains 0 to 6 run on ``clk`` and chain 7 on ``reg_clk``. No chain mixes
+clocks, and no chain ends on the first stage of a synchronizer. Chains are
+stitched after the first global placement, in placement order. A shift
+simulation passes a pattern through every chain.
+
+Clock gates are ICG cells behind the wrapper ``vdp_clock_gate``, one for each
+packed register, for each unit's pipeline registers and for each SRAM-side
+register group. The test enable of every gate is ``scan_en``, so all gated
+flops shift in ``shift``. Every gate's enable is forced on during its
+domain's reset.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The core is a 1.2:1 rectangle, wider than tall, at 48% starting
+utilization. Utilization is counted as the synthesized standard-cell area
+plus the macro area, over the core area::
+
+    A_core = (A_cells + A_macros) / 0.48
+    width  = sqrt(1.2 * A_core)
+    height = width / 1.2
+
+The six macros take 2 x 702.2 + 3 x 1404.5 + 1556.1 = 7,174 um2 (see the
+table below). With the plan's estimate of about 7,000 um2 of
+standard cells, the core is about 29,500 um2, or 188 x 157 um. The outline is
+recomputed from the first synthesis, rounded to whole rows and sites, and
+fixed at RTL freeze. The cell area, the outline and the utilization of each
+synthesis are recorded in ``runs/``.
+
+Macros
+------
+
+The floorplan follows the data flow. The signal pins of every macro are on
+its west edge in R0, so a macro whose pins face east is mirrored (MY).
+
++-----------------------+-----------------+--------------+-------------+--------------------+------+
+| Instance              | Macro           | Size (um)    | Area (um2)  | Place              | Pins |
++=======================+=================+==============+=============+====================+======+
+| ``g_imem[0].u_imem``, | fakeram_256x64  | 16.72 x 42.0 | 702.2 each  | north-west corner, | east |
+| ``g_imem[1].u_imem``  |                 |              |             | side by side       |      |
++-----------------------+-----------------+--------------+-------------+--------------------+------+
+| ``g_ref[0].u_ref``,   | fakeram_256x128 | 16.72 x 84.0 | 1404.5 each | south-west corner, | east |
+| ``g_ref[1].u_ref``    |                 |              |             | side by side       |      |
++-----------------------+-----------------+--------------+-------------+--------------------+------+
+| ``u_dmem``            | fakeram_256x128 | 16.72 x 84.0 | 1404.5      | south edge, west   | east |
+|                       |                 |              |             | of center          |      |
++-----------------------+-----------------+--------------+-------------+--------------------+------+
+| ``u_coef``            | fakeram7_64x256 | 33.25 x 46.8 | 1556.1      | north edge, east   | west |
+|                       |                 |              |             | of center          |      |
++-----------------------+-----------------+--------------+-------------+--------------------+------+
+
+Each pair stands with a 12 um channel between its macros for the first
+macro's pins, and flush with the core edges so that no short row lacks taps.
+The fill pins and the fill registers take the west edge between the two
+pairs.
+
+The front end (fetch, decode, scalar register file and register-port bridge)
+lies east of the instruction memories, below the register-port pins. The
+CAVLC unit and the bitstream FIFO lie under the bitstream pins at the north
+edge, beside the coefficient buffer, whose pins face west toward them. The
+packed register file and the permute unit are at the center, with the scalar
+ALU next to the permute unit so that the bypass loop stays short. The
+transform unit and the interpolator lie east of the center, and the pixel FIFO
+is at the east edge under its pins. The data memory stands on the south edge
+with its pins facing the load and store unit.
+
+The permute unit's 256 operand wires meet the register file, the transform
+unit, the interpolator and the load path from all sides. Its paths are
+dominated by wire, and its region sets the routing demand. It gets a
+placement region at the center that is kept free of unrelated logic. Its
+worst slack, the share of its delay spent in wire and the global-routing
+overflow over its region are recorded in ``runs/`` at sign-off.
+
+The tightest SRAM path runs in ID from the instruction SRAM output through
+decode and the pointer adder to the address pins of the ring and the
+coefficient buffer, about 280 um of wire in this floorplan. The instruction
+memories and the ring banks share the west side for that reason, and the path
+is judged at the first trial placement.
+
+Pins
+----
+
+======== ====================================================================================
+Edge     Pins
+======== ====================================================================================
+north    ``bs_valid``, ``bs_data[31:0]``, ``bs_ready``, ``reg_req``, ``reg_we``,
+         ``reg_addr[11:0]``, ``reg_wdata[31:0]``, ``reg_ack``, ``reg_rdata[31:0]``,
+         ``reg_clk``, ``reg_rst_n``
+west     ``rf_valid``, ``rf_data[127:0]``, ``rf_ready``
+east     ``px_valid``, ``px_data[127:0]``, ``px_ready``, in the deblocking filter's pin order
+south    ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+======== ====================================================================================
+
+The pixel pin order is kept in the repository as a file that the pin
+placement reads. Signals route on M1 to M7.
+
+Clock tree and power
+====================
+
+Clock tree
+----------
+
+The core clock enters at the middle of the south edge. The tree is built
+from LVT cells with its trunk on M5 and above. The SRAM clock pins hang on
+the register tree, not on a separate macro tree. The core insertion delay is
+at most 350 ps and the skew at most 80 ps, SRAM clock pins included, at every
+corner. The subsystem balances this block against the other three decoders
+and the deblocking filter without buffering of its own, so the insertion
+delay is a hand-off figure. The sign-off command counts only the level's
+registers, so the project's own script measures every sink, SRAM clock pins
+included, and ``make signoff`` fails on a miss. Registers on port paths
+arrive within 30 ps of the mean at every corner, in both clock domains.
+
+Power grid
+----------
+
+Standard cells have rails on M1 and M2. A sparse mesh on M5 and M6 joins them
+to the main mesh on M8 and M9, whose M9 straps are the block's supply pins. A
+macro grid over each SRAM joins its M4 supply pins to the mesh. M8 and M9
+carry only power.
+
+Static IR drop is at most 3% on each rail, which is 18.9 mV at 0.63 V. The
+analysis takes 3 mW for each 256x64 macro and 5 mW for each 256x128 or 64x256
+macro, 26 mW for the six, and the standard-cell power from the activity of
+the sustained workload.
+
+Threshold voltages
+------------------
+
+LVT is the main flavour and is unrestricted. RVT serves power recovery. SLVT
+is at most 35% of cells, counted by the project's own script.
