@@ -86,8 +86,8 @@ class Bitstream:
         return value
 
     def window_bits(self):
-        loaded = min(len(self.words), (self.position + 64) // 32)
-        return max(0, 32 * loaded - self.position)
+        # the unit refills bit by bit, so once the port has caught up the window is full
+        return max(0, min(64, self.total - self.position))
 
     def read_code(self, table, what):
         code = ''
