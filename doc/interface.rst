@@ -151,7 +151,7 @@ The port addresses 32-bit registers by ``reg_addr[11:0]``.
 Address        Name           Access After ``rst_n`` Contents
 ============== ============== ====== =============== ===========================================================
 0x000 to 0x3FF IMEM           w      kept            instruction *n* at address *n*, written in pairs
-0x400          START          rw     not reset       write: start address ``[11:0]``, read: last address written
+0x400          START          rw     0               write: start address ``[11:0]``, read: last address written
 0x401          STATUS         r      0x1             bit 0 HALTED, bit 1 ERROR, bit 2 BS_END
 0x402          BS_END         rw     0               bit 0: the host has sent the last bitstream word
 0x404 to 0x407 MBOX0 to MBOX3 r      not reset       fetch request words written by the program
@@ -185,7 +185,8 @@ or after the core leaves reset.
 
 The held even instruction survives a core reset, so a pair that a core reset
 splits is completed by its odd write. It does not survive ``reg_rst_n``, after
-which the host reloads the pair from its even address.
+which the host reloads the pair from its even address. An odd write with no
+even write held since ``reg_rst_n`` is acknowledged and dropped.
 
 Start and status
 ----------------
@@ -306,7 +307,7 @@ sel    Name           After ``rst_n`` ``vset``                           ``vget`
 12     CYCLE          0               ignored                            ``clk`` cycles since the core reset, modulo 2^32
 13     BS_STATUS      0               ignored                            bit 0 BS_END, bits ``[14:8]`` window bits (0 to 64)
 14     BS_BITPOS      0               ignored                            stream bits consumed since the core reset, modulo 2^32
-15     PX_LEVEL       0               ignored                            words in the pixel FIFO, 0 to 4
+15     PX_LEVEL       0               ignored                            words in the pixel FIFO and output register, 0 to 5
 ====== ============== =============== ================================== ======================================================
 
 An interpolator instruction adds ``REF_STRIDE`` to ``REF_BASE``, modulo 8192,
@@ -410,9 +411,9 @@ core pipeline                                       cleared, halted             
 bitstream FIFO and window, BS_END, BS_BITPOS        emptied, cleared             kept                emptied, cleared
 ring fill pointer, tail and count                   cleared (ring empty)         kept                cleared (ring empty)
 pixel FIFO                                          emptied                      kept                emptied
-REF_BASE, REF_STRIDE, COEF_SEL, QP, CYCLE           cleared                      kept                cleared
+REF_BASE, REF_STRIDE, COEF_SEL, QP, CYCLE, START    cleared                      kept                cleared
 MBOX_COUNT, MBOX_DONE, STATUS                       cleared (HALTED set)         kept                cleared (HALTED set)
-scalar and packed registers, MBOX0 to MBOX3, START  not reset                    kept                not reset
+scalar and packed registers, MBOX0 to MBOX3         not reset                    kept                not reset
 instruction memory, data memory, coefficient buffer kept                         kept                kept
 held even instruction of a pair                     kept                         lost                lost
 register-port transfer in progress                  acknowledged after the reset abandoned           abandoned
@@ -448,5 +449,8 @@ edges. From the fourth edge after ``reg_rst_n`` falls, ``reg_ack`` is low and
 ``reg_req`` is ignored until the fourth edge after it rises. The requester
 must drop ``reg_req`` while ``reg_rst_n`` is low, as it is normally reset
 with the port. A request that is still high when the port leaves reset is
-taken as a new request. A core reset does not stop the register port. It only delays the
+taken as a new request. A request acknowledged in the first three ``reg_clk``
+edges after ``rst_n`` falls (four when the synchronizer resolves late) carries
+its result from before the reset, because the reset has not yet reached the
+port's clock domain. A core reset does not stop the register port. It only delays the
 acknowledge, as the table above shows.

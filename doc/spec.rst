@@ -429,11 +429,54 @@ sel Name           Bits  Access Contents
 12  CYCLE          32    r      core clock cycles since reset
 13  BS_STATUS      32    r      bit 0 BS_END, bits [14:8] bits in the window
 14  BS_BITPOS      32    r      bits consumed from the stream since reset
-15  PX_LEVEL       3     r      words in the pixel output FIFO
+15  PX_LEVEL       3     r      words in the pixel FIFO and output register
 === ============== ===== ====== ==============================================
 
 Writes to read-only unit registers and to unlisted ones are ignored, and
-unlisted ones read as zero.
+unlisted ones read as zero. BS_STATUS bits [14:8] give the bits now in the
+window, 0 to 64. The window refills bit by bit, so the count reaches 64 once
+the bitstream port has caught up, and its value before that depends on the
+port's timing. REF_COUNT counts a fill word from the cycle after it is
+written. PX_LEVEL counts the FIFO entries and the output register, 0 to 5.
+
+Defined cases
+-------------
+
+The following cases are settled so that the model and the RTL agree:
+
+* ``ctz`` with TotalCoeff 0 places nothing. ``clvl``, ``ctz`` and ``crun`` use
+  the block type latched by ``ctok``, and their bits [26:25] are zero.
+* nC is the unsigned value of ``rs1``, limited to 16.
+* The decode wait depends only on the instruction (a trailing-ones sign of
+  ``clvl`` may issue with one bit). ``ctz`` and ``crun`` wait for their full
+  codes even where they read none.
+* ``clvl`` past TotalCoeff still decodes. ``crun`` past TotalCoeff - 1 places
+  the stored level, which is zero unless one was decoded. ``cu`` with n = 0
+  reads nothing and returns 0. BS_BITPOS also counts the zero bits read past
+  the end of the stream.
+* An invalid code, a level_prefix over 15, a ue(v) with more than 31 leading
+  zeros, a TotalCoeff over maxNumCoeff, a level placed outside the block, a
+  run over zerosLeft, more than 16 levels and a REF_FREE of words never
+  filled are program errors with an undefined result.
+* The ``rld`` and ``pld`` immediates are I-type, ``inst[31:20]``, signed.
+* ``perm`` with f of 4 to 7, a SYSTEM instruction other than the exact
+  ``ecall`` and ``ebreak`` words, MISC-MEM with funct3 over 1 and a
+  nonstandard funct7 on a shift or register operation halt with ERROR.
+  ``fence`` and ``fence.i`` with other fields are no-ops.
+* The link address ``pc + 4`` wraps at 4 KB, ``auipc`` adds the 12-bit pc, and
+  branch targets are aligned down to 4 bytes like jump targets.
+* ``xldc`` with an odd ``pd`` writes ``pd`` and ``(pd + 1) mod 8``. ``xcdc``
+  takes scan elements 0 to 3 of the word.
+* With 8 lanes, lane groups 2 and 3 write nothing.
+* After reset the first interpolator instruction is row 0, with or without
+  the first-row bit. The row history is shared across lane groups, positions
+  and offsets, and the instruction that completes a row gives its position.
+  An output that would mix luma and chroma rows is undefined.
+* Only d and the DC results are truncated to 16 bits. The transform's
+  intermediate values are exact (18 bits after the rows, 20 after the
+  columns). QP from 52 to 63 uses the same formulas.
+* A core reset sets REF_BASE, REF_STRIDE, COEF_SEL, QP and the ring to zero.
+  The scalar, packed and MBOX registers and the memories are not reset.
 
 Hazards and timing
 ==================
@@ -445,15 +488,25 @@ in ID. Once an instruction leaves ID it completes with fixed timing.
 Condition in ID                                          Stall
 ======================================================== ===================================================
 scalar source from a load or CAVLC result in EX          one cycle
-packed source in flight                                  until its write is at WB or being written
-destination write in flight                              until the earlier write is done
+packed source written by a ``pld`` in EX                 one cycle
+packed source with a transform or interpolator write     until that write is presented, from which it is
+pending                                                  bypassed
+destination with a pending write that would land later   until the earlier write lands
 write-port slot taken                                    until the slot of the instruction is free
-scalar store in EX                                       one cycle (read-modify-write of the data word)
-transform read while a ``cflush`` is in EX               one cycle
+scalar store in EX                                       one cycle for any instruction (read-modify-write)
+transform read while a ``cflush`` or a ``vset COEF_SEL`` one cycle
+is in EX
+ring read while a ``vset`` of REF_BASE, REF_STRIDE or    one cycle
+REF_FREE is in EX
 ring word not yet filled                                 until the fill has written every word the read uses
-pixel FIFO without a free entry (pushes in flight count) until an entry frees
+pixel FIFO without a free entry                          until an entry frees, counting pushes in EX, MEM
+                                                         and WB
 CAVLC window short                                       until the window holds the longest code
 ======================================================== ===================================================
+
+Results of ``perm`` and ``rld`` and of the scalar ALU reach the next
+instruction with no stall, through the single-cycle EX bypass. ``pst`` writes
+the data memory in EX and needs no stall.
 
 A ring read uses word ``w`` of its start address, and word ``w + 1`` only if
 its bytes reach past word ``w``: ``rld`` with a nonzero offset, a luma row if
@@ -530,9 +583,10 @@ on a 16-wide partition. Counts of 4 and 8 reach the full rate on the 8- and
 16-wide partitions, and 4 also on the 4-wide ones. The rate is measured on
 legal widths.
 
-The count is set in ``vdp_pkg`` (8 by default) after the first synthesis, to
-the value of the two that brings the cell count nearest 50,000. The choice and
-its cell counts are recorded in ``runs/``.
+The count is set in ``vdp_pkg`` after the first synthesis, to the value of the
+two that brings the cell count nearest 50,000. That synthesis gave 71,201
+cells at 8 lanes and 61,089 at 4, so ``INTERP_LANES`` is 4. The run is
+recorded in ``runs/``.
 
 Interfaces
 ==========
