@@ -4,9 +4,9 @@ vdp design review
 
 The plan was reviewed before design work began, by working concrete cases
 through it and recomputing its budgets. Findings R1 to R14 come from that
-review. The revised plan was reviewed in the same way, and its findings are
-S1 to S6. Every fix is part of the specification. A bench run is named by its
-plusargs.
+review. A second reading of the plan and the requirements, in which nothing
+was run, gave the cases S1 to S6. Every fix is part of the specification. A
+bench run is named by its plusargs.
 
 .. list-table::
    :header-rows: 1
