@@ -80,7 +80,8 @@
       "+test=program_load",
       "+test=stream_end",
       "+test=ring_wait",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=isa"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,7 +1,7 @@
 package vdp_pkg;
 
   // interpolator lanes: 4 or 8
-  localparam int INTERP_LANES = 8;
+  localparam int INTERP_LANES = 4;
 
   // opcodes
   localparam logic [6:0] OP_CAVLC  = 7'h0B;

@@ -12,3 +12,47 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
+
+# scan chains are stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan_en is held at 0 in func, and the chains are stitched into scan_in and scan_out after the first global placement"
+
+[files]
+synth = "build/flow/results/asap7/vdp/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/vdp/base/6_final.odb"
+gds = "build/flow/results/asap7/vdp/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset pin enters three-stage synchronizers in its own domain and in the other one"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so that the tester drives every reset directly"
+
+# register-port bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.cross_request_q", "u_reg_bridge.core_acknowledge_q"]
+reason = "four-phase request and acknowledge levels, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.write_q", "u_reg_bridge.address_q", "u_reg_bridge.write_data_q", "u_reg_bridge.even_instruction_q", "u_reg_bridge.even_valid_q", "u_reg_bridge.core_read_data_q"]
+reason = "held while the request is up and captured only on the synchronized request or acknowledge"

@@ -223,13 +223,14 @@ module vdp_tb;
   logic [31:0]  mailbox [MaxRequests * 4];
   logic [127:0] frame [FrameWords];
   string        case_name;
+  string        case_folder = "tests/cases";
   int           program_length;
   int           request_count;
   logic [31:0]  expected_status;
 
   task automatic load_case(input string name);
     string base;
-    base = {"tests/cases/", name};
+    base = {case_folder, "/", name};
     case_name = name;
     for (int i = 0; i < 16; i++)
       info[i] = 0;
@@ -628,20 +629,27 @@ module vdp_tb;
     u_sink.armed = 1;
   endtask
 
-  // figures
+  // figures, with the stated rates as bounds: a block every two cycles, L luma pixels a cycle
   task automatic report_figures();
-    if (transform_blocks > 0)
-      $display("FIGURE transform_cycles_per_block %0.3f", real'(transform_cycles) / real'(transform_blocks));
-    else
-      fail("no transform burst was reported");
-    if (luma_cycles > 0)
-      $display("FIGURE luma_pixels_per_cycle %0.3f", real'(luma_pixels) / real'(luma_cycles));
-    else
-      fail("no luma rate was reported");
+    real rate;
     if (reported_lanes > 0)
       $display("FIGURE interp_lanes %0d", reported_lanes);
     else
       fail("no lane count was reported");
+    if (transform_blocks > 0) begin
+      rate = real'(transform_cycles) / real'(transform_blocks);
+      $display("FIGURE transform_cycles_per_block %0.3f", rate);
+      if (rate > 2.0)
+        fail($sformatf("transform burst takes %0.3f cycles a block, more than 2", rate));
+    end else
+      fail("no transform burst was reported");
+    if (luma_cycles > 0) begin
+      rate = real'(luma_pixels) / real'(luma_cycles);
+      $display("FIGURE luma_pixels_per_cycle %0.3f", rate);
+      if (rate < real'(reported_lanes))
+        fail($sformatf("luma rate %0.3f pixels a cycle, below %0d lanes", rate, reported_lanes));
+    end else
+      fail("no luma rate was reported");
   endtask
 
   // runs
@@ -711,11 +719,44 @@ module vdp_tb;
     run_case("lanes_luma", 1000);
     run_case("lanes_chroma", 1000);
     for (int i = 0; i < 3; i++)
-      if (lanes_cycles[i] > 0)
-        $display("FIGURE lanes_w%0d_luma_pixels_per_cycle %0.3f", 4 << i,
-                 real'(lanes_pixels[i]) / real'(lanes_cycles[i]));
-      else
+      if (lanes_cycles[i] > 0) begin
+        real rate;
+        rate = real'(lanes_pixels[i]) / real'(lanes_cycles[i]);
+        $display("FIGURE lanes_w%0d_luma_pixels_per_cycle %0.3f", 4 << i, rate);
+        if ((4 << i) % vdp_pkg::INTERP_LANES == 0 && rate < real'(vdp_pkg::INTERP_LANES))
+          fail($sformatf("width %0d: %0.3f luma pixels a cycle, below %0d lanes", 4 << i, rate,
+                         vdp_pkg::INTERP_LANES));
+      end else
         fail($sformatf("no rate reported for width %0d", 4 << i));
+  endtask
+
+  // base instructions, permute functions, unit registers and unimplemented instructions
+  task automatic test_isa();
+    string error_cases [6] = '{"isa_opcode", "isa_perm", "isa_system", "isa_fence", "isa_funct7",
+                               "isa_shift"};
+    first_reset();
+    u_sink.ready_percent = 70;
+
+    // a START while the core runs is ignored
+    core_reset("before case isa");
+    load_case("isa");
+    load_program(0, program_length);
+    rewind();
+    start_case();
+    reg_write(AddrStart, info[5]);
+    reg_expect(AddrStatus, 32'h0, "STATUS after a START while running");
+    serve(200);
+    check_end();
+
+    run_case("isa_units", 200);
+
+    // ERROR holds until a START that starts the core, here at the ecall in word 0
+    foreach (error_cases[i]) begin
+      run_case(error_cases[i], 100);
+      reg_write(AddrStart, 0);
+      repeat (20) @(posedge clk);
+      reg_expect(AddrStatus, 32'h1, {error_cases[i], ": STATUS after a START at the ecall"});
+    end
   endtask
 
   // resets
@@ -1008,7 +1049,8 @@ module vdp_tb;
       lanes_cycles[i] = 0;
       lanes_pixels[i] = 0;
     end
-    $readmemh("tests/cases/frame.hex", frame);
+    void'($value$plusargs("cases=%s", case_folder));
+    $readmemh({case_folder, "/frame.hex"}, frame);
     #1;
     $display("test %s, seed %0d, clk period %0.3f ns", test, seed, period_ns);
     case (test)
@@ -1021,6 +1063,7 @@ module vdp_tb;
       "stream_end":   test_stream_end();
       "ring_wait":    test_ring_wait();
       "lanes":        test_lanes();
+      "isa":          test_isa();
       default:        fail({"unknown test ", test});
     endcase
     finish_run();
