@@ -7,7 +7,10 @@ NUM_CORES := 8
 FLOW_WORK := $(CURDIR)/build/flow
 RESULTS := $(FLOW_WORK)/results/asap7/vdp/$(FLOW_VARIANT)
 REPORTS := $(FLOW_WORK)/reports/asap7/vdp/$(FLOW_VARIANT)
+LOGS := $(FLOW_WORK)/logs/asap7/vdp/$(FLOW_VARIANT)
+VIEWS := $(CURDIR)/build/views/$(FLOW_VARIANT)
 OUTLINE := $(RESULTS)/outline.mk
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 is
 # barred because it has no scan twin.
@@ -18,68 +21,155 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) RTL_DIR=$(RTL_DIR) OUTLINE_FILE=$(OUTLINE) DONT_USE_CELLS='$(DONT_USE)'
 
 RTL_DIR ?= $(CURDIR)/rtl
-RTL := $(wildcard $(RTL_DIR)/*.sv)
-COMMON := flow/config.mk
+RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
+COMMON := flow/config.mk flow/targets.mk
 
-.PHONY: synth outline floorplan place cts check-layout early timing-report layout-image flow-ci ci clean-flow
+.PHONY: model synth outline floorplan place cts grt route finish views signoff check-layout early \
+  timing-report layout-image routed-image flow-ci ci clean-flow FORCE
+
+# stage inputs
+# A stage reruns when the content of its inputs changes, never on file dates alone, so that a
+# fresh checkout over a kept build/ starts only what changed. Each stage keeps the sha1 of its
+# inputs and of the stage before it in a .inputs file, which is rewritten only when the sum moves.
+TOOLS_VERSION := $(shell openroad -version 2>/dev/null; yosys -V 2>/dev/null; echo $(FLOW_HOME))
+
+define stage_inputs
+$(RESULTS)/$(1).inputs: $(if $(3),$(RESULTS)/$(3).inputs) FORCE
+	@mkdir -p $$(@D)
+	@{ cd $(CURDIR) && sha1sum $(patsubst $(CURDIR)/%,%,$(2)); \
+	   $(if $(3),cat $(RESULTS)/$(3).inputs;) echo '$(TOOLS_VERSION) $(DONT_USE)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+SYNTH_INPUTS := $(RTL) $(COMMON) flow/synth.mk constraints/func.sdc
+FLOORPLAN_INPUTS := $(COMMON) flow/floorplan.mk flow/outline.tcl flow/scan_swap.tcl flow/macro_place.tcl \
+  flow/regions.tcl flow/util.tcl flow/tapcell.tcl flow/pdn.tcl
+PLACE_INPUTS := $(COMMON) flow/place.mk flow/scan_stitch.tcl flow/pin_place.tcl flow/pixel_pin_order.txt \
+  flow/after_global_place.tcl flow/place_checks.tcl flow/fence_members.tcl constraints/func.sdc
+CTS_INPUTS := $(COMMON) flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/fence_members.tcl constraints/func.sdc
+GRT_INPUTS := $(COMMON) flow/route.mk flow/grt_pre.tcl
+ROUTE_INPUTS := $(COMMON) flow/route.mk
+FINISH_INPUTS := $(COMMON) flow/finish.mk flow/final_pre.tcl flow/final_post.tcl
+VIEW_INPUTS := flow/views.tcl constraints/func.sdc constraints/shift.sdc flow/pixel_pin_order.txt
+
+$(eval $(call stage_inputs,1_synth,$(SYNTH_INPUTS)))
+$(eval $(call stage_inputs,2_floorplan,$(FLOORPLAN_INPUTS),1_synth))
+$(eval $(call stage_inputs,3_place,$(PLACE_INPUTS),2_floorplan))
+$(eval $(call stage_inputs,4_cts,$(CTS_INPUTS),3_place))
+$(eval $(call stage_inputs,5_1_grt,$(GRT_INPUTS),4_cts))
+$(eval $(call stage_inputs,5_route,$(ROUTE_INPUTS),5_1_grt))
+$(eval $(call stage_inputs,6_final,$(FINISH_INPUTS),5_route))
+$(eval $(call stage_inputs,views,$(VIEW_INPUTS),6_final))
 
 synth: $(RESULTS)/1_synth.odb
-outline: $(OUTLINE)
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+finish: $(RESULTS)/6_final.gds
 
 # synthesis
-$(RESULTS)/1_2_yosys.v: $(RTL) $(COMMON) flow/synth.mk constraints/func.sdc
+$(RESULTS)/1_synth.odb: $(RESULTS)/1_synth.inputs
 	$(ORFS) do-yosys-canonicalize do-yosys
-
-$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v constraints/func.sdc
 	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
-# floorplan
-$(OUTLINE): $(RESULTS)/1_synth.odb flow/outline.tcl flow/floorplan.mk
+# floorplan, with the outline from the synthesized area
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/2_floorplan.inputs $(RESULTS)/1_synth.odb
 	$(ORFS) do-outline
-
-$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(OUTLINE) flow/floorplan.mk flow/scan_swap.tcl
-	$(ORFS) do-2_1_floorplan
-
-$(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb flow/macro_place.tcl flow/regions.tcl flow/util.tcl
-	$(ORFS) do-2_2_floorplan_macro
-
-$(RESULTS)/2_3_floorplan_tapcell.odb: $(RESULTS)/2_2_floorplan_macro.odb flow/tapcell.tcl
-	$(ORFS) do-2_3_floorplan_tapcell
-
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl
-	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	$(ORFS) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
+	  do-2_floorplan do-2_floorplan.sdc
 
 # placement
-$(RESULTS)/3_1_place_gp_skip_io.odb: $(RESULTS)/2_floorplan.odb flow/place.mk flow/scan_stitch.tcl
-	$(ORFS) do-3_1_place_gp_skip_io
-
-$(RESULTS)/3_2_place_iop.odb: $(RESULTS)/3_1_place_gp_skip_io.odb flow/pin_place.tcl flow/pixel_pin_order.txt
-	$(ORFS) do-3_2_place_iop
-
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/3_2_place_iop.odb flow/after_global_place.tcl flow/place_checks.tcl constraints/func.sdc
-	$(ORFS) do-3_3_place_gp
-
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/fence_members.tcl
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+$(RESULTS)/3_place.odb: $(RESULTS)/3_place.inputs $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
+	  do-3_5_place_dp do-3_place do-3_place.sdc
 
 # clock tree
-cts: $(RESULTS)/4_cts.odb
-
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl constraints/func.sdc
+$(RESULTS)/4_cts.odb: $(RESULTS)/4_cts.inputs $(RESULTS)/3_place.odb
 	$(ORFS) do-4_1_cts do-4_cts
 
-# checks on the placed design
+# global and detailed routing, then filler in every row
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/5_1_grt.inputs $(RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_route.inputs $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final report with extracted parasitics per corner, then the GDS
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.inputs $(RESULTS)/5_route.odb
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-gds
+
+# hand-off views: abstract LEF, Liberty per corner, netlist, SPEF, SDC by mode, pin order
+VIEW_CORNERS := slow typical fast
+
+views: $(VIEWS)/views.done
+
+$(VIEWS)/views.done: $(RESULTS)/views.inputs $(RESULTS)/6_final.gds
+	mkdir -p $(VIEWS)
+	for corner in $(VIEW_CORNERS); do \
+	  $(ORFS) do-views VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS); \
+	done
+	cp constraints/func.sdc constraints/shift.sdc flow/pixel_pin_order.txt $(VIEWS)/
+	touch $@
+
+# sign-off: the command, then the project's own checks on the final layout
+SIGNOFF_CONFIG ?= signoff/vdp.toml
+SIGNOFF_NAME ?= vdp
+SIGNOFF_CHECKS := $(CURDIR)/build/checks/$(FLOW_VARIANT)
+PERMUTE_RECORD ?= runs/permute_paths.txt
+CHECK_CORNERS := slow typical fast
+SPEF := $(RESULTS)/6_final.spef
+
+# Sign-off limits clock-pin slew to 60 ps at the typical corner. At the slow and fast corners
+# the tree is held to the Liberty limit of 320 ps, because the specification sets no other.
+SLEW_LIMIT_typical := 60
+SLEW_LIMIT_slow := 320
+SLEW_LIMIT_fast := 320
+
+define corner_libs
+$(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+endef
+LIBS_slow := $(call corner_libs,SS)
+LIBS_typical := $(call corner_libs,TT)
+LIBS_fast := $(call corner_libs,FF)
+
+signoff: finish views
+	mkdir -p $(SIGNOFF_CHECKS)
+	rm -f $(SIGNOFF_CHECKS)/failed
+	signoff run $(SIGNOFF_CONFIG) || echo signoff >> $(SIGNOFF_CHECKS)/failed
+	tests/scan/run.sh $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt $(SIGNOFF_CHECKS)/scan \
+	  || echo scan >> $(SIGNOFF_CHECKS)/failed
+	tests/xprop/run.sh $(RTL_DIR) $(SIGNOFF_CHECKS)/xprop || echo xprop >> $(SIGNOFF_CHECKS)/failed
+	for corner in $(CHECK_CORNERS); do \
+	  CLOCK_DESIGN=$(RESULTS)/6_final.odb CLOCK_SPEF=$(SPEF) CLOCK_SDC=constraints/func.sdc CLOCK_MODE=func \
+	  CLOCK_CORNERS=$$corner CLOCK_LIBS_slow="$(LIBS_slow)" CLOCK_LIBS_typical="$(LIBS_typical)" \
+	  CLOCK_LIBS_fast="$(LIBS_fast)" CLOCK_SLEW_LIMIT_PS=$$(case $$corner in typical) echo $(SLEW_LIMIT_typical);; \
+	    slow) echo $(SLEW_LIMIT_slow);; *) echo $(SLEW_LIMIT_fast);; esac) \
+	  openroad -exit -no_init -no_splash scripts/clock_tree_report.tcl | tee $(SIGNOFF_CHECKS)/clock_tree_$$corner.log \
+	    || echo clock_tree_$$corner >> $(SIGNOFF_CHECKS)/failed; \
+	done
+	VT_DESIGN=$(RESULTS)/6_final.odb openroad -exit -no_init -no_splash scripts/vt_mix.tcl \
+	  | tee $(SIGNOFF_CHECKS)/vt_mix.log || echo vt_mix >> $(SIGNOFF_CHECKS)/failed
+	PERMUTE_DESIGN=$(RESULTS)/6_final.odb PERMUTE_SPEF=$(SPEF) PERMUTE_SDC=constraints/func.sdc \
+	  PERMUTE_CORNER=slow PERMUTE_LIBS="$(LIBS_slow)" PERMUTE_RECORD=$(PERMUTE_RECORD) \
+	  openroad -exit -no_init -no_splash scripts/permute_paths.tcl \
+	  | tee $(SIGNOFF_CHECKS)/permute_paths.log || echo permute_paths >> $(SIGNOFF_CHECKS)/failed
+	$(MAKE) --no-print-directory check-layout CHECK_ODB=$(RESULTS)/6_final.odb \
+	  || echo utilization >> $(SIGNOFF_CHECKS)/failed
+	if [ -s $(SIGNOFF_CHECKS)/failed ]; then echo "FAIL signoff: $$(tr '\n' ' ' < $(SIGNOFF_CHECKS)/failed)"; exit 1; fi
+	echo "PASS signoff"
+
+# checks on a database that is already built
 CHECK_ODB ?= $(RESULTS)/3_place.odb
 
-# these read a database that is already built
 check-layout:
 	test -f $(CHECK_ODB)
 	$(ORFS) do-check-layout CHECK_ODB=$(CHECK_ODB)
-
-SIGNOFF_CONFIG ?= signoff/vdp.toml
 
 early:
 	test -f $(CHECK_ODB)
@@ -95,19 +185,30 @@ timing-report:
 	  REPORT_DIR=$(REPORTS)/$(REPORT_STAGE)/$(REPORT_MODE)
 
 LAYOUT_ODB ?= $(RESULTS)/3_place.odb
+LAYOUT_IMAGE ?= $(CURDIR)/runs/vdp_placed.png
 
 layout-image:
 	test -f $(LAYOUT_ODB)
-	$(ORFS) do-layout-image LAYOUT_ODB=$(LAYOUT_ODB) LAYOUT_IMAGE=$(CURDIR)/runs/vdp_placed.png
+	$(ORFS) do-layout-image LAYOUT_ODB=$(LAYOUT_ODB) LAYOUT_IMAGE=$(LAYOUT_IMAGE)
+
+ROUTED_IMAGE ?= $(CURDIR)/runs/vdp_routed.png
+
+routed-image:
+	test -f $(RESULTS)/6_final.gds
+	python3 scripts/gds_image.py $(RESULTS)/6_final.gds $(PLATFORM_DIR)/KLayout/asap7.lyp $(ROUTED_IMAGE)
 
 # continuous integration: the flow through detailed placement and its checks
 flow-ci: $(RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory check-layout early CHECK_ODB=$<
 
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) --no-print-directory flow-ci
 
+# bench cases from the reference model
+model:
+	python3 model/selftest.py
+	python3 tests/gen_cases.py
+
 clean-flow:
-	rm -rf $(FLOW_WORK)/results/asap7/vdp/$(FLOW_VARIANT) $(FLOW_WORK)/logs/asap7/vdp/$(FLOW_VARIANT) \
-	  $(FLOW_WORK)/reports/asap7/vdp/$(FLOW_VARIANT) $(FLOW_WORK)/objects/asap7/vdp/$(FLOW_VARIANT)
+	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(FLOW_WORK)/objects/asap7/vdp/$(FLOW_VARIANT) $(VIEWS)

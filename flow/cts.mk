@@ -1,7 +1,21 @@
-# LVT trunk buffers with wire estimated on M5
+# LVT tree buffers, wire estimated on M5, SRAM pins on the register tree
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CLOCK_GATE_SINKS = 12
+export CLOCK_GATE_SPAN_UM = 20
+export CLOCK_GATE_CELL = ICGx5_ASAP7_75t_L
+export CLOCK_PORT_GATE_SINKS = 4
+
+# Only the two root nets get a tree. Below a clock gate its copies drive their flops directly.
+# The gates' clock pins are balanced with the flops, not ahead of them by the gate's own
+# delay, because they count as sinks of the skew cap.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
+  -distance_between_buffers 40 -no_insertion_delay -clk_nets {clk reg_clk}
+
+# SRAM leaf buffers, and port registers clocked more than PORT_EARLY_PS ahead of the mean
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export SRAM_CLOCK_CELL = BUFx12_ASAP7_75t_L
+export PORT_EARLY_PS = 28
+export PORT_DELAY_CELL = BUFx2_ASAP7_75t_L
 
 # timing repair runs in the hook, after the constraints are read against the tree
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl

@@ -1,7 +1,191 @@
+set block [ord::get_db_block]
+
+# leaf nets of the register tree, below the source net and above no clock gate
+proc register_leaves {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    set flops 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match INV* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {[string match *DFF* $master] || [string match SDF* $master]} {
+        incr flops
+      }
+    }
+    if {$flops} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  return {}
+}
+
+# root buffers beside the clock pins
+# The tree builder puts the root buffer amid the sinks, so the port's own weak driver would
+# charge the long wire to it. The root buffer moves beside the pin and drives that wire itself.
+set core [$block getCoreArea]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    set pin_box [$bterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - 270)}]
+    foreach load [[$bterm getNet] getITerms] {
+      if {[$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} {
+        [$load getInst] setLocation $x $y
+        utl::info FLW 915 "root buffer [[$load getInst] getName] moves beside pin [$bterm getName]"
+      }
+    }
+  }
+}
+
+# SRAM clock pins
+# Each SRAM gets a leaf buffer of its own beside its clock pin, driven from the net above the
+# nearest register leaf, because a shared leaf reached the pin over up to 50 um of wire.
+set dbu [$block getDbUnitsPerMicron]
+set leaf_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_CELL)]
+set index 0
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  set sram [$block findInst $inst_name]
+  set iterm [$sram findITerm $pin_name]
+  set box [$iterm getBBox]
+  set best {}
+  set distance {}
+  foreach leaf [register_leaves [$block findNet $net_name]] {
+    set location [driver_location $leaf]
+    if {$location eq {}} continue
+    set d [expr {abs([lindex $location 0] - [$box xMin]) + abs([lindex $location 1] - [$box yMin])}]
+    if {$distance eq {} || $d < $distance} {
+      set best $leaf
+      set distance $d
+    }
+  }
+  if {$best eq {}} {
+    utl::error FLW 912 "no register leaf of $net_name for $inst_name/$pin_name"
+  }
+  foreach driver [$best getITerms] {
+    if {[$driver isOutputSignal]} {
+      set parent [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  set buffer [odb::dbInst_create $block $leaf_master "clkbuf_sram_$index"]
+  set leaf [odb::dbNet_create $block "clknet_sram_$index"]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $leaf
+  $iterm disconnect
+  $iterm connect $leaf
+  set outline [$sram getBBox]
+  if {[$box xMin] - [$outline xMin] < [$outline xMax] - [$box xMax]} {
+    set x [expr {[$outline xMin] - 3 * $dbu}]
+  } else {
+    set x [expr {[$outline xMax] + 2 * $dbu}]
+  }
+  $buffer setLocation $x [$box yMin]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 913 "$inst_name/$pin_name gets leaf buffer [$buffer getName] on [$parent getName]"
+  incr index
+}
+global_connect
+
 # port budgets count from the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
+
+# early port registers
+# A clock gate on a port path is clocked a gate delay ahead of the flops, and sign-off holds
+# port registers to a narrow window around the mean arrival. Every port register that is
+# clocked more than PORT_EARLY_PS ahead of the mean gets one buffer ahead of its clock pin.
+set sinks [dict create]
+set totals [dict create]
+foreach pin [concat [all_registers -clock_pins] [get_pins -quiet -hierarchical */CLK]] {
+  set arrival [get_property $pin arrival_max_rise]
+  set clock [get_full_name [lindex [get_property $pin clocks] 0]]
+  if {$clock ne "" && [string is double -strict $arrival] && abs($arrival) < 1e6} {
+    dict set sinks [get_full_name $pin] [list $clock $arrival]
+    dict lappend totals $clock $arrival
+  }
+}
+set mean [dict create]
+foreach clock [dict keys $totals] {
+  set values [dict get $totals $clock]
+  dict set mean $clock [expr {[::tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# scan_en is left free in the flow but held in the sign-off modes, so its paths make no port registers
+set port_inputs [all_inputs -no_clocks]
+if {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)} {
+  set port_inputs [lsearch -all -inline -not -exact $port_inputs [get_ports scan_en]]
+}
+set port_cells [dict create]
+foreach path [find_timing_paths -from $port_inputs -group_path_count 100000 -endpoint_path_count 1] {
+  dict set port_cells [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+}
+foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
+  set start [get_property $path startpoint]
+  if {[get_property $start direction] ne "input"} {
+    dict set port_cells [get_full_name [get_cells -of_objects $start]] 1
+  }
+}
+set early [dict create]
+foreach cell [dict keys $port_cells] {
+  foreach pin [get_pins -quiet -of_objects [get_cells $cell] -filter "is_clock == 1"] {
+    set name [get_full_name $pin]
+    if {![dict exists $sinks $name]} continue
+    lassign [dict get $sinks $name] clock arrival
+    if {$arrival < [dict get $mean $clock] - $::env(PORT_EARLY_PS)} {
+      dict lappend early [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName] $pin
+    }
+  }
+}
+set delay_master [[ord::get_db] findMaster $::env(PORT_DELAY_CELL)]
+set delayed 0
+foreach net_name [dict keys $early] {
+  set net [$block findNet $net_name]
+  set buffer [odb::dbInst_create $block $delay_master "clkdelay_$delayed"]
+  set delayed_net [odb::dbNet_create $block "clkdelay_net_$delayed"]
+  $delayed_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $delayed_net
+  set xs {}
+  set ys {}
+  foreach pin [dict get $early $net_name] {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $delayed_net
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  $buffer setLocation [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $buffer setPlacementStatus PLACED
+  incr delayed [llength [dict get $early $net_name]]
+}
+global_connect
+utl::info FLW 914 "$delayed early port registers get a clock buffer"
+estimate_parasitics -placement
+
 repair_timing_helper
+source $::env(FLOW_DIR)/fence_members.tcl
 detailed_placement
 check_placement -verbose

@@ -22,3 +22,8 @@ do-script:
 do-timing-report:
 	$(OPENROAD_CMD) -no_splash $(PROJECT_ROOT)/scripts/timing_report.tcl 2>&1 | tee $(REPORT_DIR)/timing_report.log
 	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/timing_paths.py $(REPORT_DIR)/clk_paths.json > $(REPORT_DIR)/clk_paths_by_unit.md
+
+# hand-off views of one corner, each in a session of its own
+.PHONY: do-views
+do-views:
+	$(OPENROAD_CMD) -no_splash $(FLOW_DIR)/views.tcl 2>&1 | tee $(LOG_DIR)/views_$(VIEW_CORNER).log

@@ -1,6 +1,9 @@
-run,rtl,stage,std_cells,core_um,start_util_pct,clk_wns_ps,clk_tns_ps,clk_failing,reg_clk_wns_ps,hold_fast_wns_ps,gpl_overflow,drc,design_area_um2,note
-stub-1,intermediate,3_3_place_gp,67753,198.6x165.5,48.0,,,,,,,,,global placement stopped on GPL-0305 with the permute fence and the channel blockages
-stub-2,intermediate,3_place,67753,198.6x165.5,48.0,-51.1,-1512.7,80,2638.6,-12.1,0.099,,16427,scan_en launched on reg_clk into core flops missed the crossing bound by 826 ps
-r1,first full RTL,3_place,71195,201.3x167.7,48.0,-35.2,-141.5,10,2638.3,-12.2,0.099,,16970,worst path from the instruction memory through the pointer adder to the reference buffer address
-r2,4 interpolator lanes,3_place,61083,192.8x160.7,48.0,-25.6,-176.8,10,2638.6,-12.2,0.100,,15430,same worst path as r1; 7775 scan flops on 8 chains
-r2-cts,4 interpolator lanes,4_cts,61083,192.8x160.7,48.0,0.6,0.0,0,2640.7,4.0,,,15794,trial tree in LVT BUFx12 with clock wire estimated on M5; 5915 hold buffers
+run,rtl,stage,std_cells,core_um,start_util_pct,clk_wns_ps,clk_tns_ps,clk_failing,reg_clk_wns_ps,hold_fast_wns_ps,gpl_overflow,grt_overflow,drc,design_area_um2,note
+stub-1,intermediate,3_3_place_gp,67753,198.6x165.5,48.0,,,,,,,,,,global placement stopped on GPL-0305 with the permute fence and the channel blockages
+stub-2,intermediate,3_place,67753,198.6x165.5,48.0,-51.1,-1512.7,80,2638.6,-12.1,0.099,,,16427,scan_en launched on reg_clk into core flops missed the crossing bound by 826 ps
+r1,first full RTL,3_place,71195,201.3x167.7,48.0,-35.2,-141.5,10,2638.3,-12.2,0.099,,,16970,worst path from the instruction memory through the pointer adder to the reference buffer address
+r2,4 interpolator lanes,3_place,61083,192.8x160.7,48.0,-25.6,-176.8,10,2638.6,-12.2,0.100,,,15430,same worst path as r1; 7775 scan flops on 8 chains
+r2-cts,4 interpolator lanes,4_cts,61083,192.8x160.7,48.0,0.6,0.0,0,2640.7,4.0,,,,15794,trial tree in LVT BUFx12 with clock wire estimated on M5; 5915 hold buffers
+r4-grt,4 interpolator lanes,5_1_grt,68626,192.8x160.7,48.0,0.0,0.0,0,,10.0,,0,,16187,gate copies of 12 flops; slow insertion 366.4 ps and skew 81.2 ps at the global-route estimate; pixel output gate 35.3 ps ahead of the mean
+r8-grt,4 interpolator lanes,5_1_grt,68019,192.8x160.7,48.0,-1.0,-1.0,1,,10.0,,0,,16147,SRAM leaf buffers and port gate copies of 4; slow insertion 338.5 ps and skew 80.3 ps at the global-route estimate; px_data up to 37.1 ps after the mean
+r8-drt,4 interpolator lanes,5_2_route (stopped),68019,192.8x160.7,48.0,,,,,,,,9772,16147,detailed route stopped at the time limit in its sixth pass after 65 minutes; 35775 15831 14743 10255 violations after the first four passes

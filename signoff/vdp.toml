@@ -1,5 +1,7 @@
 include = "signoff/vdp.limits.toml"
 design = "design.json"
+# a flat 60,000-cell block needs longer tool time-outs
+patience = 3
 
 [[macro]]
 name = "fakeram_256x64"

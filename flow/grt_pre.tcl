@@ -1,0 +1,8 @@
+# tree nets above the leaves route on M5 to M7, as their estimate assumed; leaf nets keep the signal layers
+set_routing_layers -clock M5-M7
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# per-layer adjustments over the platform's 0.25, as pairs of layer and fraction
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}

@@ -1,0 +1,132 @@
+Clock tree
+==========
+
+The trial tree of r2 left the SRAM clock pins on the tree builder's macro tree and was never
+measured. Measured afterwards by ``scripts/clock_tree_report.tcl`` at the slow corner, on
+the placement estimate, it gave::
+
+   clock clk sinks 7768 (registers 7654, clock gates 108, srams 6), tree cells 1912, widest net 24 loads
+   clock clk insertion min 228.0 (u_interp.u_history_gate.u_icg/CLK) max 491.0 (u_xform.pipe_q[6]$_SDFF_PP0_/CLK) mean 399.1 ps, skew 263.0 ps
+   clock clk port registers 445, worst +88.1 ps from the mean (u_pixel_fifo.read_pointer_q[2]$_SDFF_PP0_/CLK)
+
+The script counts every clock gate's own clock pin as a sink, so the delay from a gate to its
+flops counts in full against the 80 ps skew cap. In the trial that delay was 70 to 174 ps,
+because the tree builder put two to five buffer levels below each gate, even below gates of
+12 flops. Synthesis gives one gate to each enable, up to 524 flops on one gate.
+
+Fix
+---
+
+The tree is now built in ``flow/cts_pre.tcl`` and ``flow/cts_post.tcl`` around the tree
+builder:
+
+* Each clock gate is cloned by location into copies of at most 12 flops and 20 um of
+  half-perimeter, and every copy is an ICGx5 that drives its flops directly. The pixel output
+  gate, which ``px_ready`` enables, gets copies of 4 flops. Only ``clk`` and ``reg_clk`` are
+  given to the tree builder (``-clk_nets``), so no buffer is put below a gate, and
+  ``-no_insertion_delay`` balances the gates' clock pins with the flops.
+* The SRAM clock pins leave ``clk`` before the tree is built. Afterwards each SRAM gets an
+  LVT leaf buffer of its own beside its clock pin, driven from the net above the nearest
+  register leaf.
+* The root buffer is moved beside the clock pin, so that it and not the port's driver charges
+  the wire to the first branch point.
+* A port register that arrives more than 28 ps ahead of its clock's mean gets one BUFx2 ahead
+  of its clock pin.
+
+Tree buffers are BUFx12 (LVT), their wire is estimated on M5 and the nets above the leaves
+route on M5 to M7 (``set_routing_layers -clock``, which the global router applies to every
+clock net that drives no register). Leaf nets route on the signal layers.
+
+Runs
+----
+
+Figures at the slow corner. The CTS rows use the placement estimate with the platform's clock
+wire of 51 ohm/um, and the global-route rows use the global router's layer-aware estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree
+     - Estimate
+     - Insertion max (ps)
+     - Skew (ps)
+     - Worst port register (ps)
+     - Hold buffers
+   * - r2
+     - stock, SRAMs on a macro tree
+     - CTS
+     - 491.0
+     - 263.0
+     - +88.1
+     - 5915
+   * - r3
+     - gates split to 16 flops, SRAMs on the nearest leaf
+     - CTS
+     - 427.6
+     - 139.6
+     - +82.7
+     - 5117
+   * - r4
+     - ICGx5 copies of 12 flops, ``-no_insertion_delay``, buffers every 40 um
+     - CTS
+     - 378.2
+     - 78.4
+     - -35.1
+     - 3326
+   * - r4
+     -
+     - global route
+     - 366.4
+     - 81.2
+     - -35.3
+     -
+   * - r6
+     - r4 with SRAM leaf buffers, root moved, early ports buffered at 20 ps
+     - CTS
+     - 386.1
+     - 87.6
+     - +43.8
+     - 2743
+   * - r7
+     - r6 with the pixel output gate split to 4 flops
+     - CTS
+     - 381.3
+     - 86.7
+     - +39.3
+     - 2789
+
+   * - r8
+     - r7 with early ports buffered at 28 ps
+     - CTS
+     - 372.2
+     - 77.6
+     - +30.5
+     - 2745
+   * - r8
+     -
+     - global route
+     - 338.5
+     - 80.3
+     - +37.1
+     -
+
+In r6 and r7 the port buffer was set at 20 ps and put a BUFx2 of 33 ps ahead of every copy of
+the pixel output gate, which pushed ``px_data`` to 36 ps after the mean. With copies of 4 flops
+the gate's own delay is 31 ps, which fits the window without a buffer, so the threshold was
+raised to 28 ps for r8.
+
+Run r8 went on to routing. At the global-route estimate the slow corner reads::
+
+   clock clk insertion min 258.2 (u_core.interp_dx[0]$_DFF_P_/CLK) max 338.5 (u_pixel_fifo.px_data[7]$_DFF_P_/CLK) mean 301.4 ps, skew 80.3 ps
+   clock clk port registers 476, worst +37.1 ps from the mean (u_pixel_fifo.px_data[7]$_DFF_P_/CLK)
+   clock reg_clk port registers 82, worst -32.5 ps from the mean (u_reg_bridge.acknowledge_q$_SDFF_PP0_/CLK)
+   FAIL clock clk slew 99.3 ps at clkbuf_1_0_0_clk/A, over 60 ps
+
+and the typical corner 254.4 ps of insertion, 56.7 ps of skew and +24.7 ps at the worst port
+register. Twelve ``px_data`` flops behind buffered copies of the pixel output gate are 32 to
+37 ps late at the slow corner, because the buffers were chosen on the placement estimate, on
+which those copies were early. The two first-level buffers see 93 to 99 ps of slew, because
+the root buffer beside the pin now drives the whole 97 um wire to them. Neither is fixed in
+this run. The next tree should choose the port buffers on the global-route estimate and let
+``repair_clock_nets`` split the root wire.

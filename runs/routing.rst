@@ -1,0 +1,140 @@
+Routing of r8
+=============
+
+Run r8 took the r2 placement through the clock tree of the clock tree record, global routing
+and part of detailed routing. Signals route on M2 to M7, the nets above the clock leaves on M5
+to M7, and M8 and M9 carry only the power grid.
+
+Global route
+------------
+
+Global routing kept the platform's layer adjustment of 0.25 on M2 to M7, because it left
+every layer well inside its capacity::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              634094        221829           34.98%             0 /  0 /  0
+   M3              864154        283396           32.79%             0 /  0 /  0
+   M4              659490        139298           21.12%             0 /  0 /  0
+   M5              723362         80131           11.08%             0 /  0 /  0
+   M6              552104         77273           14.00%             0 /  0 /  0
+   M7              552861         23975            4.34%             0 /  0 /  0
+   Total          3986065        825902           20.72%             0 /  0 /  0
+
+The permute region is the one dense place. ``scripts/permute_paths.tcl`` on the global-route
+database, with the global router's own estimate written as SPEF, reads (``runs/permute_paths.txt``)::
+
+   cells 4433 matching *u_permute*, region 80.41 64.26 115.07 98.28 um
+   worst setup slack 7.4 ps at u_core.u_permute/u_operand_gate.u_icg_30/ENA
+   wire share of delay: mean 10.4% over 100 endpoints, worst path 8.4%
+   global-route overflow over the region 0 tracks in 0 layer gcells, demand 214976 of capacity 267973 (80.2%)
+
+After repair at the global-route estimate the slowest path missed by 1.0 ps at one endpoint,
+hold was met with the 10 ps margin at both corners, and the design area was 16,147 um2
+(68,019 standard cells, 52.1% of the core).
+
+Detailed route
+--------------
+
+Detailed routing on 8 threads was stopped at the time limit, 65 minutes in, during its sixth
+pass, so the run has no routed database, fill, final report or GDS. The violation count fell
+slowly, with end-of-line keep-out and shorts on M2 to M4 the largest groups::
+
+   [INFO DRT-0199]   Number of violations = 35775.
+   [INFO DRT-0199]   Number of violations = 15831.
+   [INFO DRT-0199]   Number of violations = 14743.
+   [INFO DRT-0199]   Number of violations = 10255.
+       Completing 60% with 9772 violations.
+   Elapsed time: 1:05:34[h:]min:sec. CPU time: user 24198.01 sys 430.59 (625%). Peak memory: 26334576KB.
+
+The violations after the third pass, by layer::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    532      0    465      0     33      0     23      0
+   EOL                  0    646      0    470      0    375      0    131      0     25      0      6
+   Metal Spacing       30    308      0    621      0    191      0    106      0     23      0      6
+   Short                0   1216     91    920     17    591     21    168      3     72      0      5
+   eolKeepOut           0   2877      0   1524      0   2081      0    720      0    126      0     18
+
+Each optimization pass over the whole block took 10 to 14 minutes, and at the same time the
+machine ran another detailed route of 24 GB, so memory stood at 46 of 47 GB during the first
+pass. The low layers carry most of the violations although global routing found them a third
+full, so the next attempt should be judged at global route with higher adjustments on M2 and
+M3, which move wire to M4 and above, and should start detailed routing with the machine to
+itself.
+
+A global route from the same tree with adjustments of 0.5 on M2 and 0.4 on M3 (run r8a,
+``GRT_LAYER_ADJUSTMENTS``) moved a quarter of the M2 demand and a tenth of the M3 demand
+upward, for 2.4% more wire and no overflow. Its timing came out worse: setup read -6.1 ps after
+setup repair (r8: -5.7 ps), but hold repair then stopped short of its margin (RSZ-0064, 6.9 ps
+left, no buffer inserted) and the stage ended at -67.3 ps of setup against -1.0 ps in r8.
+Whether the adjustments shorten detailed routing was not tried, and the cause of the late
+setup loss was not found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - M2 demand
+     - M3 demand
+     - M4 demand
+     - M5 demand
+     - Wire (um)
+     - Overflow
+   * - r8, 0.25 on every layer
+     - 221,829
+     - 283,396
+     - 139,298
+     - 80,131
+     - 600,262
+     - 0
+   * - r8a, 0.5 on M2 and 0.4 on M3
+     - 167,846
+     - 250,840
+     - 184,650
+     - 118,075
+     - 614,750
+     - 0
+
+Sign-off on the global-route database
+-------------------------------------
+
+With no routed database, ``signoff run`` was taken once over the global-route database of r8
+to read the checks that do not need wires::
+
+   PASS  design       14 of 14 items passed, 40 s
+   PASS  size         2 of 2 items passed, 45 s
+   PASS  structure    6 of 6 items passed, 49 s
+   PASS  placement    4 of 4 items passed, 28 s
+   PASS  equiv        6 of 6 items passed, 190 s
+   PASS  bench
+   PASS  coverage
+   PASS  macros       15 of 15 items passed, 635 s
+   PASS  gatesim      20 of 20 items passed, 944 s
+   PASS  mutants      2 of 2 items passed, 1143 s
+   PASS  goals        4 of 4 items
+   FAIL  grid         6 of 7 items passed, 58 s
+           fail pins: 6018 supply pins are on no net of their kind (global_connect ties cells that were added late): hold7474/VDD, ...
+   FAIL  crossings    1 of 2 items passed, 261 s
+           fail unlisted/func: 954 crossings with no [[crossing]] entry: reg_rst_n (asynchronous) to u_reg_reset_sync.stage1_q (reg_clk), ...
+   FAIL  rtl          4 of 6 items passed, 631 s
+           fail registers: 256 of 7921 registers' next states differ from the RTL: u_core.u_permute.result[0], ...
+           fail macros: 128 of 832 macro inputs differ from the RTL: u_dmem.u_macro/wd_in[0], ...
+   FAIL  routing      4 of 6 items passed, 88 s
+   ERROR parasitics, slack, clocks, electrical, sdc, constrained, exceptions, corners, power, ir
+           error run: extraction found no routed net
+   ERROR drc, lvs     no GDS
+   ERROR record       runs/signoff.csv has no row for vdp-r8-grt
+   SIGNOFF FAIL vdp-r8-grt (not signed off): 12 passed; failed: rtl, crossings, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, record
+
+The clock gate copies pass equivalence with the synthesized netlist, and the bench passes on
+both netlists. The grid failure is the hold buffers of global-route repair, which the final
+report step connects with ``global_connect``. The crossings need the configuration's
+``[[crossing]]`` entries. The ``rtl`` failure compares the synthesized logic of the permute
+result register and the data memory's write data with the RTL, and it stands although the
+gate-level bench passes, so it must be read from ``rtl/points.txt`` of that run before the
+next synthesis. Timing, power, IR drop, DRC and LVS were not measured.
+
+The project's own checks on the same database pass: the scan shift simulation flushed all
+eight chains of the netlist written from it (7,775 scan flops, ``PASS scan``), the four-state
+reset run passed on the RTL (``PASS xprop``), and ``scripts/vt_mix.tcl`` counted 16.31% SLVT
+cells (``PASS vt_mix``). The clock tree's figures at global route are in the clock tree record.
