@@ -13,8 +13,11 @@ OUTLINE := $(RESULTS)/outline.mk
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 is
-# barred because it has no scan twin.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# barred because it has no scan twin. The platform's *xp* bars the hold buffers HB1xp67 to
+# HB4xp67 too, which are freed here because BUFx2 hold chains of about five cells an input
+# piled up in front of the SRAM pins.
+DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
+  O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
@@ -47,8 +50,9 @@ FLOORPLAN_INPUTS := $(COMMON) flow/floorplan.mk flow/outline.tcl flow/scan_swap.
 PLACE_INPUTS := $(COMMON) flow/place.mk flow/scan_stitch.tcl flow/pin_place.tcl flow/pixel_pin_order.txt \
   flow/after_global_place.tcl flow/place_checks.tcl flow/fence_members.tcl constraints/func.sdc
 CTS_INPUTS := $(COMMON) flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/fence_members.tcl constraints/func.sdc
-GRT_INPUTS := $(COMMON) flow/route.mk flow/grt_pre.tcl
-ROUTE_INPUTS := $(COMMON) flow/route.mk
+GRT_INPUTS := $(COMMON) flow/route.mk flow/grt_pre.tcl flow/fence_members.tcl
+DETAIL_ROUTE_INPUTS := $(COMMON) flow/route.mk
+ROUTE_INPUTS := $(COMMON) flow/eco.mk flow/eco.tcl flow/fence_members.tcl
 FINISH_INPUTS := $(COMMON) flow/finish.mk flow/final_pre.tcl flow/final_post.tcl
 VIEW_INPUTS := flow/views.tcl constraints/func.sdc constraints/shift.sdc flow/pixel_pin_order.txt
 
@@ -57,7 +61,8 @@ $(eval $(call stage_inputs,2_floorplan,$(FLOORPLAN_INPUTS),1_synth))
 $(eval $(call stage_inputs,3_place,$(PLACE_INPUTS),2_floorplan))
 $(eval $(call stage_inputs,4_cts,$(CTS_INPUTS),3_place))
 $(eval $(call stage_inputs,5_1_grt,$(GRT_INPUTS),4_cts))
-$(eval $(call stage_inputs,5_route,$(ROUTE_INPUTS),5_1_grt))
+$(eval $(call stage_inputs,5_2_route,$(DETAIL_ROUTE_INPUTS),5_1_grt))
+$(eval $(call stage_inputs,5_route,$(ROUTE_INPUTS),5_2_route))
 $(eval $(call stage_inputs,6_final,$(FINISH_INPUTS),5_route))
 $(eval $(call stage_inputs,views,$(VIEW_INPUTS),6_final))
 
@@ -90,12 +95,18 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_place.inputs $(RESULTS)/2_floorplan.odb
 $(RESULTS)/4_cts.odb: $(RESULTS)/4_cts.inputs $(RESULTS)/3_place.odb
 	$(ORFS) do-4_1_cts do-4_cts
 
-# global and detailed routing, then filler in every row
+# global and detailed routing
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/5_1_grt.inputs $(RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_route.inputs $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_2_route_drt.odb: $(RESULTS)/5_2_route.inputs $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route
+	mv $(RESULTS)/5_2_route.odb $@
+
+# timing ECO on the extracted routed database, then filler in every row
+$(RESULTS)/5_route.odb: $(RESULTS)/5_route.inputs $(RESULTS)/5_2_route_drt.odb
+	$(ORFS) do-eco
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final report with extracted parasitics per corner, then the GDS
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.inputs $(RESULTS)/5_route.odb
@@ -141,7 +152,7 @@ LIBS_fast := $(call corner_libs,FF)
 signoff: finish views
 	mkdir -p $(SIGNOFF_CHECKS)
 	rm -f $(SIGNOFF_CHECKS)/failed
-	signoff run $(SIGNOFF_CONFIG) || echo signoff >> $(SIGNOFF_CHECKS)/failed
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) $(SIGNOFF_ARGS) || echo signoff >> $(SIGNOFF_CHECKS)/failed
 	tests/scan/run.sh $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt $(SIGNOFF_CHECKS)/scan \
 	  || echo scan >> $(SIGNOFF_CHECKS)/failed
 	tests/xprop/run.sh $(RTL_DIR) $(SIGNOFF_CHECKS)/xprop || echo xprop >> $(SIGNOFF_CHECKS)/failed
@@ -173,7 +184,7 @@ check-layout:
 
 early:
 	test -f $(CHECK_ODB)
-	signoff run $(SIGNOFF_CONFIG) --early $(CHECK_ODB)
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --early $(CHECK_ODB)
 
 REPORT_STAGE ?= 3_place
 REPORT_MODE ?= func

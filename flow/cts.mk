@@ -11,10 +11,12 @@ export CLOCK_PORT_GATE_SINKS = 4
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
   -distance_between_buffers 40 -no_insertion_delay -clk_nets {clk reg_clk}
 
-# SRAM leaf buffers, and port registers clocked more than PORT_EARLY_PS ahead of the mean
+# SRAM leaf buffers, and port registers clocked more than PORT_EARLY_PS ahead of the mean or
+# PORT_LATE_PS after it
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SRAM_CLOCK_CELL = BUFx12_ASAP7_75t_L
 export PORT_EARLY_PS = 28
+export PORT_LATE_PS = 22
 export PORT_DELAY_CELL = BUFx2_ASAP7_75t_L
 
 # timing repair runs in the hook, after the constraints are read against the tree

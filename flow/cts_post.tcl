@@ -185,6 +185,78 @@ global_connect
 utl::info FLW 914 "$delayed early port registers get a clock buffer"
 estimate_parasitics -placement
 
+# late port registers
+# A port register clocked more than PORT_LATE_PS after the mean takes its clock one level up
+# the tree: a flop moves to the input of its leaf buffer, and a clock gate copy, which drives
+# its flops directly, moves its own clock pin. The move is undone if it lands the register
+# more than PORT_EARLY_PS ahead of the mean.
+proc clock_arrival {pin} {
+  set arrival [get_property [get_pins $pin] arrival_max_rise]
+  return [expr {[string is double -strict $arrival] ? $arrival : {}}]
+}
+set late [dict create]
+foreach cell [dict keys $port_cells] {
+  foreach pin [get_pins -quiet -of_objects [get_cells $cell] -filter "is_clock == 1"] {
+    set name [get_full_name $pin]
+    if {![dict exists $sinks $name]} continue
+    set clock [lindex [dict get $sinks $name] 0]
+    set arrival [clock_arrival $name]
+    if {$arrival ne {} && $arrival > [dict get $mean $clock] + $::env(PORT_LATE_PS)} {
+      dict set late $name $clock
+    }
+  }
+}
+set moves [dict create]
+foreach name [dict keys $late] {
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} continue
+  set driver {}
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set driver [$candidate getInst]
+    }
+  }
+  if {$driver eq {}} continue
+  set driver_master [[$driver getMaster] getName]
+  if {[string match ICG* $driver_master]} {
+    dict lappend moves [$driver findITerm CLK] $name
+  } elseif {[string match BUF* $driver_master]} {
+    dict lappend moves $iterm $name
+  }
+}
+set raised 0
+set kept 0
+dict for {moved names} $moves {
+  set from [$moved getNet]
+  set above {}
+  foreach candidate [$from getITerms] {
+    if {[$candidate isOutputSignal] && [string match BUF* [[[$candidate getInst] getMaster] getName]]} {
+      set above [[[$candidate getInst] findITerm A] getNet]
+    }
+  }
+  if {$above eq {} || $above eq "NULL"} continue
+  $moved disconnect
+  $moved connect $above
+  estimate_parasitics -placement
+  set undo 0
+  foreach name $names {
+    set arrival [clock_arrival $name]
+    if {$arrival eq {} || $arrival < [dict get $mean [dict get $late $name]] - $::env(PORT_EARLY_PS)} {
+      set undo 1
+    }
+  }
+  if {$undo} {
+    $moved disconnect
+    $moved connect $from
+    estimate_parasitics -placement
+    incr kept [llength $names]
+  } else {
+    incr raised [llength $names]
+  }
+}
+utl::info FLW 916 "[dict size $late] late port registers, $raised raised one tree level, $kept left in place"
+
 repair_timing_helper
 source $::env(FLOW_DIR)/fence_members.tcl
 detailed_placement

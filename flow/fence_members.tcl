@@ -13,3 +13,6 @@ if {$region ne "NULL"} {
   }
   utl::info FLW 905 "$added new permute cells join the fence"
 }
+
+# The fence is sized by its own density, so its cells take no placement padding.
+set_placement_padding -instances [get_cells -quiet $::env(PERMUTE_PATTERN)] -left 0 -right 0

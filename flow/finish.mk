@@ -2,3 +2,6 @@
 # extracted parasitics
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_post.tcl
+
+# timing ECO between detailed routing and fill
+include $(FLOW_DIR)/eco.mk

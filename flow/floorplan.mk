@@ -16,7 +16,7 @@ export MACRO_ROWS_HALO_Y = 2
 export MACRO_CHANNEL_UM = 12
 export MACRO_CENTER_GAP_UM = 12
 export PERMUTE_PATTERN = *u_permute/*
-export PERMUTE_FENCE_DENSITY = 0.55
+export PERMUTE_FENCE_DENSITY = 0.40
 export PERMUTE_FENCE_TYPE = EXCLUSIVE
 
 # taps and power

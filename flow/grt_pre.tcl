@@ -6,3 +6,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# permute cells join the fence and take no padding before the legalizations after repair
+source $::env(FLOW_DIR)/fence_members.tcl

@@ -747,11 +747,11 @@ module vdp_core
   logic [2:0]   b_select_q;
   logic [9:0]   link_q;
   logic [9:0]   target_q;
-  logic [4:0]   low_select_q;
+  logic [1:0]   low_select_q;
   logic [4:0]   high_select_q;
   logic [5:0]   function_select_q;
   logic [3:0]   shift_q;
-  logic [4:0]   low_select_next;
+  logic [1:0]   low_select_next;
   logic [4:0]   high_select_next;
   logic [5:0]   function_select_next;
   logic         forward_b_next;
@@ -760,13 +760,13 @@ module vdp_core
 
   always_comb begin
     if (ring_read) begin
-      low_select_next = ring_odd ? 5'b01000 : 5'b00100;
+      low_select_next = 2'b00;
       high_select_next = ring_odd ? 5'b00100 : 5'b01000;
     end else if (is_xform & ~id_step_q) begin
-      low_select_next = 5'b10000;
+      low_select_next = 2'b00;
       high_select_next = 5'b10000;
     end else begin
-      low_select_next = pa_ex ? 5'b00010 : 5'b00001;
+      low_select_next = pa_ex ? 2'b10 : 2'b01;
       high_select_next = pb_ex ? 5'b00010 : 5'b00001;
     end
 
@@ -885,7 +885,12 @@ module vdp_core
   assign agen = a[11:0] + imm_q[11:0];
 
   // EX, permute unit
+  // The low half reads memory exactly when the high half does, from the other reference bank,
+  // so its memory selects are taken from the high half's registers rather than kept twice.
   logic [127:0] operand_high;
+  logic [4:0]   low_select;
+
+  assign low_select = {high_select_q[4], high_select_q[2], high_select_q[3], low_select_q};
 
   vdp_permute u_permute (
     .clk             (clk),
@@ -894,7 +899,7 @@ module vdp_core
     .operand_load    (issue_unless_branch & loads_operands),
     .operand_a_next  (packed_a_next),
     .operand_b_next  (packed_b_next),
-    .low_select      (low_select_q),
+    .low_select      (low_select),
     .high_select     (high_select_q),
     .function_select (function_select_q),
     .shift           (shift_q),

@@ -3,6 +3,10 @@ design = "design.json"
 # a flat 60,000-cell block needs longer tool time-outs
 patience = 3
 
+# flow variant whose layout is judged (make signoff FLOW_VARIANT=...)
+[vars]
+variant = "base"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
@@ -23,9 +27,9 @@ stage = "layout"
 reason = "scan_en is held at 0 in func, and the chains are stitched into scan_in and scan_out after the first global placement"
 
 [files]
-synth = "build/flow/results/asap7/vdp/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/vdp/base/6_final.odb"
-gds = "build/flow/results/asap7/vdp/base/6_final.gds"
+synth = "build/flow/results/asap7/vdp/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/vdp/$variant/6_final.odb"
+gds = "build/flow/results/asap7/vdp/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

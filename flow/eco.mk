@@ -1,0 +1,7 @@
+# timing ECO on the routed database, with extracted parasitics at both corners
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 8
+
+.PHONY: do-eco
+do-eco:
+	$(OPENROAD_CMD) -no_splash $(FLOW_DIR)/eco.tcl 2>&1 | tee $(LOG_DIR)/5_2_eco.log
