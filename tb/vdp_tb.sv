@@ -179,6 +179,58 @@ module vdp_tb;
     reg_quiet <= (!reg_rst_n && reg_fall_edges + 1 >= 4) || (reg_rst_n && reg_seen_reset && reg_rise_edges + 1 <= 3);
   end
 
+  // The reg_clk side of the bridge takes rst_n through its own three-stage synchronizer and is
+  // held idle while that reset is asserted, so reg_ack rises at no reg_clk edge from the fifth after
+  // rst_n falls to the third after it rises. Pin times are compared between edges, and an edge that
+  // meets the pin is counted in the design's favour.
+  realtime core_fall_time = -1.0;
+  realtime core_rise_time = -1.0;
+  realtime reg_edge_time = 0.0;
+  realtime counted_fall_time = -1.0;
+  realtime counted_rise_time = -1.0;
+  int      reg_edges_after_fall = 0;
+  int      reg_edges_after_rise = 0;
+  logic    reg_ack_before = 0;
+  int      acks_at_fourth_edge = 0;
+
+  always @(negedge rst_n)
+    core_fall_time = $realtime;
+
+  always @(posedge rst_n)
+    core_rise_time = $realtime;
+
+  always @(posedge reg_clk)
+    reg_edge_time = $realtime;
+
+  always @(negedge reg_clk) begin
+    bit low_at_edge;
+    bit risen_at_edge;
+    if (counted_fall_time != core_fall_time) begin
+      counted_fall_time = core_fall_time;
+      reg_edges_after_fall = 0;
+    end
+    if (counted_rise_time != core_rise_time) begin
+      counted_rise_time = core_rise_time;
+      reg_edges_after_rise = 0;
+    end
+    if (core_fall_time >= 0.0 && reg_edge_time > core_fall_time)
+      reg_edges_after_fall++;
+    if (core_rise_time >= 0.0 && reg_edge_time >= core_rise_time)
+      reg_edges_after_rise++;
+    risen_at_edge = core_rise_time > core_fall_time && core_rise_time <= reg_edge_time;
+    low_at_edge = core_fall_time >= 0.0 && core_fall_time < reg_edge_time && !risen_at_edge;
+    if (reg_ack === 1'b1 && reg_ack_before === 1'b0) begin
+      if (low_at_edge && reg_edges_after_fall >= 5)
+        fail($sformatf("reg_ack rose at reg_clk edge %0d after rst_n fell, with rst_n still low",
+                       reg_edges_after_fall));
+      if (risen_at_edge && reg_edges_after_rise <= 3)
+        fail($sformatf("reg_ack rose at reg_clk edge %0d after rst_n rose", reg_edges_after_rise));
+      if (risen_at_edge && reg_edges_after_rise == 4)
+        acks_at_fourth_edge++;
+    end
+    reg_ack_before = reg_ack;
+  end
+
   // cycle count for rates measured by the bench itself
   longint cycles = 0;
   always @(posedge clk)
@@ -491,8 +543,9 @@ module vdp_tb;
           continue;
         bs_end_sent = 1;
       end
+      // a read that met the reset behind an abort returns the state after that reset
       host_transfer(0, AddrMboxCount, 0, count, ok);
-      if (!ok)
+      if (!ok || host_abort)
         continue;
       if (count[31:16] != 0 || int'(count) < served)
         fail($sformatf("MBOX_COUNT %h after %0d requests served", count, served));
@@ -511,7 +564,7 @@ module vdp_tb;
       if (!ok || host_abort)
         continue;
       host_transfer(0, AddrStatus, 0, status, ok);
-      if (!ok)
+      if (!ok || host_abort)
         continue;
       check_status(status, 0);
       if (status[0] && served == int'(count[15:0])) begin
@@ -702,6 +755,13 @@ module vdp_tb;
     run_case("stream_end", 500);
     u_stream.valid_percent = 100;
     run_case("stream_end", 500);
+
+    // a stream that starts late and then trickles in, so that decodes wait on a short window
+    u_stream.delay = 300;
+    u_stream.gap = 20;
+    run_case("stream_end", 500);
+    u_stream.delay = 0;
+    u_stream.gap = 0;
   endtask
 
   // a slow fetch unit that starts late: reads must wait for the ring and let the fill through
@@ -732,8 +792,8 @@ module vdp_tb;
 
   // base instructions, permute functions, unit registers and unimplemented instructions
   task automatic test_isa();
-    string error_cases [6] = '{"isa_opcode", "isa_perm", "isa_system", "isa_fence", "isa_funct7",
-                               "isa_shift"};
+    string error_cases [7] = '{"isa_opcode", "isa_perm", "isa_system", "isa_fence", "isa_funct7",
+                               "isa_shift", "isa_drain"};
     first_reset();
     u_sink.ready_percent = 70;
 
@@ -951,11 +1011,40 @@ module vdp_tb;
     reg_expect(AddrStatus, 32'h1, {what, ": STATUS afterwards"});
   endtask
 
+  // a read held over a core reset, with the pin rising at ten points of the reg_clk period
+  task automatic read_over_core_release();
+    logic [31:0] data;
+    bit          ok;
+    acks_at_fourth_edge = 0;
+    for (int step = 0; step < 10; step++) begin
+      reg_write(AddrMboxDone, 32'h3c5a + step);
+      @(posedge reg_clk);
+      #1.0;
+      rst_n = 0;
+      fork
+        u_reg.read(AddrMboxDone, data, ok);
+        begin
+          #(real'(ResetNs));
+          @(posedge reg_clk);
+          #(0.25 + 0.5 * real'(step));
+          rst_n = 1;
+        end
+      join
+      if (!ok || data !== 32'h0)
+        fail($sformatf("MBOX_DONE read over a core reset that ends %0.2f ns after a reg_clk edge: %h (ok %0d)",
+                       0.25 + 0.5 * real'(step), data, ok));
+      settle();
+    end
+    $display("%t %0d of 10 reads over a core reset acknowledged at the fourth reg_clk edge", $realtime,
+             acks_at_fourth_edge);
+  endtask
+
   task automatic test_reset_cdc();
     first_reset();
     for (int kind = 1; kind <= 3; kind++)
       for (int step = 0; step < 56; step += 1)
         reset_in_transfer(kind[0], kind[1], step[0], step);
+    read_over_core_release();
     reg_write(AddrMboxDone, 0);
     run_case("traffic", 400);
   endtask

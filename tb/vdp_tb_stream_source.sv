@@ -13,6 +13,9 @@ module vdp_tb_stream_source (
   int          count = 0;
   int          sent = 0;
   int          valid_percent = 100;
+  int          delay = 0;
+  int          gap = 0;
+  int          idle = 0;
   bit          enabled = 0;
   bit          chaos = 0;
   int          errors = 0;
@@ -31,8 +34,11 @@ module vdp_tb_stream_source (
     sent = 0;
   endtask
 
+  // delay holds the first word back for that many enabled cycles, and gap adds idle cycles after
+  // each word
   task automatic restart();
     sent = 0;
+    idle = delay;
     bs_valid <= 0;
   endtask
 
@@ -50,13 +56,19 @@ module vdp_tb_stream_source (
       $display("ERROR %t transfer on bs_ready while the core is in reset", $realtime);
       errors++;
     end
-    if (bs_valid && bs_ready)
+    if (bs_valid && bs_ready) begin
       sent++;
+      idle = gap;
+    end
     if (chaos) begin
       bs_valid <= $urandom;
       bs_data <= $urandom;
     end else if (!bs_valid || bs_ready) begin
-      if (enabled && sent < count && int'($urandom_range(99)) < valid_percent) begin
+      if (enabled && idle > 0) begin
+        idle--;
+        bs_valid <= 0;
+        bs_data <= $urandom;
+      end else if (enabled && sent < count && int'($urandom_range(99)) < valid_percent) begin
         bs_valid <= 1;
         bs_data <= words[sent];
       end else begin

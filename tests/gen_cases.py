@@ -1007,6 +1007,14 @@ def gen_stream_end(frame, seed=37):
         fw.cflush(k)
     fw.check(['s10'])
 
+    # total_zeros of a block without coefficients reads nothing and gives 0
+    fw.li('a0', 3)
+    fw.bits.residual([0] * 16, 0, 3)
+    fw.ctok('a1', 'a0', 0)
+    fw.ctz('a2')
+    fw.vget('s5', 'BS_BITPOS')
+    fw.check(['a1', 'a2', 's5'])
+
     # the last elements: each code ends short of the element's longest code
     fw.bits.ue(700)
     fw.bits.se(-45)
@@ -1021,6 +1029,7 @@ def gen_stream_end(frame, seed=37):
     fw.ctok('a1', 'a0', 0)
     fw.jal('ra', 'levels')
     fw.cflush(7)
+    fw.bits.u(12, 0x9C3)
     fw.cu('s2', 12)
     fw.vget('s5', 'BS_BITPOS')
     fw.check(['a1', 's10', 's2', 's5'])
@@ -1028,13 +1037,22 @@ def gen_stream_end(frame, seed=37):
     # the window holds what is left of the stream, and BS_END is set
     fw.vget('s2', 'BS_STATUS')
     fw.check(['s2'])
+
+    # a read past the end takes zeros, which BS_BITPOS counts
+    fw.bits.u(3, 5)
+    fw.cu('s2', 31)
+    fw.vget('s3', 'BS_BITPOS')
+    fw.vget('s4', 'BS_STATUS')
+    fw.check(['s2', 's3', 's4'])
     fw.finish()
     stream = fw.bits.words()
     result = run(fw.assemble(), bitstream=stream, fill=fw.fill, bs_end=False,
                  mbox_done=lambda model: model.mbox_count, lanes=LANES)
     if result.stop != 'stall':
         raise SystemExit(f'stream_end: the stream does not end inside a decode ({result.stop})')
-    write_case('stream_end', fw, stream, bs_end=True)
+    result = write_case('stream_end', fw, stream, bs_end=True)
+    if (result.pixels[-1] >> 32) & 0xFFFFFFFF <= 32 * len(stream):
+        raise SystemExit('stream_end: the last read does not reach past the end of the stream')
 
 
 def gen_ring_wait(frame, seed=41):
@@ -1373,6 +1391,17 @@ def gen_isa(frame, seed=53):
         fw.check(['a0'])
         fw.ecall()
         write_case(f'isa_{name}', fw, [], start=8, expect_error=True)
+
+    # the halt waits for the transform writes ahead of it, and ERROR is still set
+    fw = Firmware(frame, lead=(0x00000073, 0xFFFFFFFF))
+    fw.li('a0', rng.getrandbits(31))
+    fw.check(['a0'])
+    fw.xldc('p2', 0)
+    fw.word(0x00000000)
+    fw.li('a0', 1)
+    fw.check(['a0'])
+    fw.ecall()
+    write_case('isa_drain', fw, [], start=8, expect_error=True)
 
 
 def gen_program_load(frame):
