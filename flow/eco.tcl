@@ -1,86 +1,92 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
+set db [ord::get_db]
 
 # extracted parasitics, read once for each corner
-proc extract_corners {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco.spef
 }
 
-proc report_slacks {when} {
+proc worst_slacks {when} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   utl::info FLW 930 "$when: worst setup slack [format %.1f $setup] ps, worst hold slack [format %.1f $hold] ps"
-  report_tns -digits 1
   return [list $setup $hold]
 }
 
-extract_corners $::env(RESULTS_DIR)/5_2_route_eco.spef
-lassign [report_slacks "routed"] setup hold
-
-if {$setup >= 0 && $hold >= 0} {
-  utl::info FLW 931 "no timing violation after routing, so the routed database is kept unchanged"
-  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
-  exit
-}
-
-# net signatures
-# A net is rerouted when any pin on it is added, removed, resized or moved.
-proc net_signatures {} {
-  set signatures [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-        [$inst getLocation] [$inst getOrient]]
+# flavour swaps
+# The ECO changes only the threshold flavour of cells on failing paths. The flavours share
+# one footprint and one set of pin shapes, so the routed wires stand as they are and the
+# layout needs no new routing, only a new GDS.
+proc swap_flavour {inst order} {
+  set name [[$inst getMaster] getName]
+  foreach {from to} $order {
+    if {[string match *$from $name]} {
+      set master [$::db findMaster "[string range $name 0 end-[string length $from]]$to"]
+      if {$master eq "NULL"} {
+        return 0
+      }
+      $inst swapMaster $master
+      return 1
     }
-    dict set signatures [$net getName] [lsort $pins]
   }
-  return $signatures
+  return 0
 }
 
-set before [net_signatures]
-global_route -start_incremental
-
-# repair on the extracted parasitics
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-  set_dont_use $::env(DONT_USE_CELLS)
-}
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
-source $::env(FLOW_DIR)/fence_members.tcl
-detailed_placement
-check_placement -verbose
-
-set after [net_signatures]
-set rerouted 0
-dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+proc path_cells {path} {
+  set cells [dict create]
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} continue
+    set cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $cell]
+    if {![[$inst getMaster] isBlock]} {
+      dict set cells $inst $cell
+    }
   }
-  incr rerouted
-}
-utl::info FLW 932 "$rerouted nets changed in the repair and are routed again"
-
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
-global_connect
-if {![design_is_routed]} {
-  error "Design has unrouted nets after the timing ECO."
+  return $cells
 }
 
-extract_corners $::env(RESULTS_DIR)/5_2_route_eco.spef
-report_slacks "after the timing ECO"
+lassign [worst_slacks "routed"] setup hold
+set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
+set swapped 0
+
+# setup: one flavour faster along every path under the margin
+for {set pass 1} {$pass <= 8 && $setup < $::env(ECO_SETUP_MARGIN)} {incr pass} {
+  set count 0
+  foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    foreach inst [dict keys [path_cells $path]] {
+      incr count [swap_flavour $inst $faster]
+    }
+  }
+  incr swapped $count
+  lassign [worst_slacks "setup pass $pass, $count cells faster"] setup hold
+  if {$count == 0} break
+}
+
+# hold: one flavour slower on combinational cells of short paths whose setup slack allows it
+for {set pass 1} {$pass <= 8 && $hold < $::env(ECO_HOLD_MARGIN)} {incr pass} {
+  set count 0
+  foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    dict for {inst cell} [path_cells $path] {
+      if {[[$inst getMaster] isSequential]} continue
+      set output [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
+      if {[get_property $output slack_max] > $::env(ECO_HOLD_SETUP_RESERVE)} {
+        incr count [swap_flavour $inst $slower]
+      }
+    }
+  }
+  incr swapped $count
+  lassign [worst_slacks "hold pass $pass, $count cells slower"] setup hold
+  if {$count == 0} break
+}
+
+utl::info FLW 931 "$swapped flavour swaps on the routed database"
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -1,12 +1,102 @@
-Routing of r8
-=============
+Routing
+=======
+
+Run r9n is the first run of the block to a routed, clean database. Run r8 before it stopped
+in detailed routing, and its record follows below.
+
+Cause of the r8 stall
+---------------------
+
+Cell density in 8 um bins of the r8 global-route database showed two kinds of hot spot,
+although global routing left every layer at most 35% full. The permute fence, at a density of
+0.55, was filled to 87 to 99% along its edges with an empty diamond in its middle, because
+its cells are pulled toward the logic around it. In front of the SRAM pins, whose inputs need 50 ps of hold,
+hold repair had put chains of BUFx2, up to 99 of them in one bin beside the coefficient
+buffer, and those bins stood at 93 to 99%. The platform bars the hold buffers HB1xp67
+to HB4xp67 through its ``*xp*`` pattern.
+
+Fix
+---
+
+* The permute fence is sized at a density of 0.40, which gives a 40.0 um square, 44.6% full
+  in global placement.
+* The dont-use list names the platform's weak cells without ``*xp*``, so that HB1xp67 to
+  HB4xp67 are free. Hold repair took HB4xp67 (R) and HB3xp67 (L).
+* The RTL change that took the low half's memory selects from the high half's registers
+  (three flops fewer) went in with the same run.
+
+The densest bin of the r9n global-route database is 79%. Hold repair inserted 1,776 cells after
+the tree and 112 after global routing, where r8 had 2,745 and 125 BUFx2.
+
+A trial with one site of placement padding on each side of every cell (run base-pad, same
+RTL and settings otherwise) stopped in detailed placement with DPL-0033 on 17 fence cells.
+With the fence exempt from padding it placed and routed globally with no overflow and
++1.3 ps of setup, but with 16% more global-route demand than r9n (880,837 against 761,635),
+so it was not taken further.
+
+Run r9n
+-------
+
+Global routing had no overflow and left M2 at 35.5%, M3 at 31.5% and M4 at 20.1% of
+capacity. After repair at the global-route estimate setup was +1.4 ps and hold met its 10 ps
+margin. Detailed routing on 8 threads converged in seven passes and 43 minutes, at 24 GB::
+
+   [INFO DRT-0199]   Number of violations = 23252.
+   [INFO DRT-0199]   Number of violations = 3370.
+   [INFO DRT-0199]   Number of violations = 2256.
+   [INFO DRT-0199]   Number of violations = 48.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 446971 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - First pass
+     - Second pass
+     - Third pass
+     - Result
+   * - r8
+     - 35,775
+     - 15,831
+     - 14,743
+     - stopped at 9,772 after 65 minutes
+   * - r9n
+     - 23,252
+     - 3,370
+     - 2,256
+     - 0 after seven passes, 43 minutes
+
+Timing ECO
+----------
+
+``flow/eco.tcl`` runs between detailed routing and fill. It extracts the routed database with
+the platform's rules, reads the parasitics once for each corner, and changes only cells'
+threshold flavour on failing paths. The flavours share one footprint and one set of pin
+shapes, so no wire is touched. On r9n::
+
+   [INFO FLW-0930] routed: worst setup slack -7.2 ps, worst hold slack 1.5 ps
+   [INFO FLW-0930] setup pass 1, 20 cells faster: worst setup slack 8.8 ps, worst hold slack 1.5 ps
+   [INFO FLW-0930] hold pass 1, 1 cells slower: worst setup slack 8.8 ps, worst hold slack 5.3 ps
+   [INFO FLW-0931] 21 flavour swaps on the routed database
+
+A first version of the ECO inserted 19 hold buffers and resized 3 cells, destroyed the wires of
+the 101 nets that changed, and routed them again after ``global_route -start_incremental``. In
+a fresh session that global route covered every net, and the detailed router then counted
+2,057,466 violations at 80% of its first pass against the old wires, so it was stopped and
+replaced by the flavour swap.
+
+Run r8
+------
 
 Run r8 took the r2 placement through the clock tree of the clock tree record, global routing
 and part of detailed routing. Signals route on M2 to M7, the nets above the clock leaves on M5
 to M7, and M8 and M9 carry only the power grid.
 
-Global route
-------------
+Global route of r8
+~~~~~~~~~~~~~~~~~~
 
 Global routing kept the platform's layer adjustment of 0.25 on M2 to M7, because it left
 every layer well inside its capacity::
@@ -32,8 +122,8 @@ After repair at the global-route estimate the slowest path missed by 1.0 ps at o
 hold was met with the 10 ps margin at both corners, and the design area was 16,147 um2
 (68,019 standard cells, 52.1% of the core).
 
-Detailed route
---------------
+Detailed route of r8
+~~~~~~~~~~~~~~~~~~~~
 
 Detailed routing on 8 threads was stopped at the time limit, 65 minutes in, during its sixth
 pass, so the run has no routed database, fill, final report or GDS. The violation count fell
@@ -95,8 +185,8 @@ setup loss was not found.
      - 614,750
      - 0
 
-Sign-off on the global-route database
--------------------------------------
+Sign-off on the r8 global-route database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With no routed database, ``signoff run`` was taken once over the global-route database of r8
 to read the checks that do not need wires::

@@ -7,3 +7,6 @@ r2-cts,4 interpolator lanes,4_cts,61083,192.8x160.7,48.0,0.6,0.0,0,2640.7,4.0,,,
 r4-grt,4 interpolator lanes,5_1_grt,68626,192.8x160.7,48.0,0.0,0.0,0,,10.0,,0,,16187,gate copies of 12 flops; slow insertion 366.4 ps and skew 81.2 ps at the global-route estimate; pixel output gate 35.3 ps ahead of the mean
 r8-grt,4 interpolator lanes,5_1_grt,68019,192.8x160.7,48.0,-1.0,-1.0,1,,10.0,,0,,16147,SRAM leaf buffers and port gate copies of 4; slow insertion 338.5 ps and skew 80.3 ps at the global-route estimate; px_data up to 37.1 ps after the mean
 r8-drt,4 interpolator lanes,5_2_route (stopped),68019,192.8x160.7,48.0,,,,,,,,9772,16147,detailed route stopped at the time limit in its sixth pass after 65 minutes; 35775 15831 14743 10255 violations after the first four passes
+r9n-grt,4 lanes with shared low selects,5_1_grt,67069,192.5x160.4,48.0,1.4,0.0,0,,10.0,,0,,16112,fence at 0.40 and HB hold cells; densest 8 um bin 79% (r8 99%); 1888 hold cells
+base-pad-grt,4 lanes with shared low selects,5_1_grt,67673,192.5x160.4,48.0,1.3,0.0,0,,10.0,,0,,16207,one site of padding outside the fence; 16% more global-route demand than r9n; not routed
+r9n-route,4 lanes with shared low selects,5_route,67069,192.5x160.4,48.0,8.8,0.0,0,,5.3,,0,0,16112,detailed route clean after seven passes in 43 minutes; ECO of 21 flavour swaps on the extracted database from -7.2 ps setup
