@@ -453,4 +453,6 @@ taken as a new request. A request acknowledged in the first three ``reg_clk``
 edges after ``rst_n`` falls (four when the synchronizer resolves late) carries
 its result from before the reset, because the reset has not yet reached the
 port's clock domain. A core reset does not stop the register port. It only delays the
-acknowledge, as the table above shows.
+acknowledge, as the table above shows. Counted in ``reg_clk`` edges, ``reg_ack`` does not rise
+from the fifth edge after ``rst_n`` falls to the third edge after it rises, and the first
+acknowledge after a core reset comes at the fourth edge after the release or later.

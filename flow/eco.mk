@@ -5,4 +5,5 @@ export ECO_HOLD_SETUP_RESERVE = 40
 
 .PHONY: do-eco
 do-eco:
-	$(OPENROAD_CMD) -no_splash $(FLOW_DIR)/eco.tcl 2>&1 | tee $(LOG_DIR)/5_2_eco.log
+	ECO_STEP=extract $(OPENROAD_CMD) -no_splash $(FLOW_DIR)/eco.tcl 2>&1 | tee $(LOG_DIR)/5_2_eco_extract.log
+	ECO_STEP=swap $(OPENROAD_CMD) -no_splash $(FLOW_DIR)/eco.tcl 2>&1 | tee $(LOG_DIR)/5_2_eco.log

@@ -4,11 +4,17 @@ set_propagated_clock [all_clocks]
 set db [ord::get_db]
 
 # extracted parasitics, read once for each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+# Extraction drops the router's patch wires from the database, so it runs in a session of its
+# own and the swaps are made on the routed database as written by the router.
+set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+if {$::env(ECO_STEP) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  exit
+}
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco.spef
+  read_spef -corner $corner $spef
 }
 
 proc worst_slacks {when} {

@@ -130,3 +130,54 @@ which those copies were early. The two first-level buffers see 93 to 99 ps of sl
 the root buffer beside the pin now drives the whole 97 um wire to them. Neither is fixed in
 this run. The next tree should choose the port buffers on the global-route estimate and let
 ``repair_clock_nets`` split the root wire.
+
+Routed tree of r9n
+------------------
+
+Run r9n kept the tree of r8 and added one step. A port register clocked more than 22 ps after
+the mean takes its clock one level up the tree, the flop from its leaf buffer or the clock
+gate copy that drives it. At the tree stage 42 early port registers got a buffer and 80 late
+ones were raised, none undone. ``scripts/clock_tree_report.tcl`` on the final database with
+the extracted parasitics, slow corner::
+
+   clock clk sinks 8713 (registers 7654, clock gates 1053, srams 6), tree cells 741, widest net 17 loads
+   clock clk insertion min 240.8 (u_xform.u_odd_gate.u_icg_7/CLK) max 301.5 (u_core.u_permute/result[125]$_DFF_P_/CLK) mean 274.0 ps, skew 60.7 ps
+   clock clk port registers 476, worst -29.7 ps from the mean (u_cavlc.u_fifo.data_q[29]$_DFF_P_/CLK)
+   clock reg_clk insertion min 64.3 (u_reg_bridge.cross_request_q$_SDFF_PP0_/CLK) max 110.4 (u_reg_bridge.write_data_q[2]$_DFF_P_/CLK) mean 100.9 ps, skew 46.1 ps
+   FAIL clock reg_clk port register u_reg_bridge.acknowledge_q$_SDFF_PP0_/CLK at 65.9 ps, -35.0 ps from the mean
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - clk insertion max (ps)
+     - clk skew (ps)
+     - Worst clk port register (ps)
+     - Worst reg_clk port register (ps)
+     - Worst clock-pin slew (ps)
+   * - slow
+     - 301.5
+     - 60.7
+     - -29.7
+     - -35.0 (open)
+     - 79.8
+   * - typical
+     - 229.8
+     - 46.3
+     - -21.2
+     - -26.2
+     - 75.1 (open against the own 60 ps)
+   * - fast
+     - 188.6
+     - 38.5
+     - -17.0
+     - -21.4
+     - 73.6
+
+Insertion and skew meet 350 and 80 ps at every corner, SRAM clock pins included, and every
+``clk`` port register lies within 30 ps of the mean. Two items stay open. The register-port
+acknowledge flop ``u_reg_bridge.acknowledge_q`` is clocked 35.0 ps ahead of the ``reg_clk``
+mean at the slow corner. It was inside the window on the tree stage's estimate, so it got no
+delay buffer, and the routed leaf is shorter than estimated. The two first-level ``clk``
+buffers see 75.1 ps of slew at the typical corner, because the root buffer beside the pin
+drives the 97 um wire to them alone. Sign-off's own clock check passes on the same database.
