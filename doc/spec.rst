@@ -804,9 +804,18 @@ plus the macro area, over the core area::
 The six macros take 2 x 702.2 + 3 x 1404.5 + 1556.1 = 7,174 um2 (see the
 table below). With the plan's estimate of about 7,000 um2 of
 standard cells, the core is about 29,500 um2, or 188 x 157 um. The outline is
-recomputed from the first synthesis, rounded to whole rows and sites, and
-fixed at RTL freeze. The cell area, the outline and the utilization of each
-synthesis are recorded in ``runs/``.
+recomputed from each synthesis, rounded to whole rows and sites, and was
+fixed at RTL freeze from the frozen RTL's 7,651.5 um2 of standard cells:
+
+======= ========== =========== ==========
+Outline Width (um) Height (um) Area (um2)
+======= ========== =========== ==========
+die     194.67     162.54      31,641.7
+core    192.51     160.38      30,874.8
+======= ========== =========== ==========
+
+The core starts 1.08 um inside the die on every side. The cell area, the
+outline and the utilization of each synthesis are recorded in ``runs/``.
 
 Macros
 ------

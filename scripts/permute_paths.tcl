@@ -5,6 +5,7 @@ set record {}
 set failures {}
 
 proc note {line} {
+  set line [string map [list "[pwd]/" ""] $line]
   puts $line
   lappend ::record $line
 }
@@ -19,6 +20,7 @@ proc finish {} {
   }
   if {[info exists ::env(PERMUTE_RECORD)] && $::env(PERMUTE_RECORD) ne ""} {
     set file [open $::env(PERMUTE_RECORD) w]
+    puts $file "# written by scripts/permute_paths.tcl"
     puts $file [join $::record \n]
     close $file
   }

@@ -8,49 +8,80 @@ and the DC Hadamards, a four-lane interpolator (6-tap luma, bilinear chroma) and
 center, a permute unit that every 256-bit operand pair passes through. Eight 128-bit packed
 registers serve them. The block is hardened as one flat ASAP7 macro with six SRAMs at 891 MHz.
 
-![placed vdp](runs/vdp_placed.png)
+![routed vdp](runs/vdp_routed.png)
 
-The picture is run r2 after detailed placement: the reference buffers and instruction
-memories on the west side, the data memory on the south edge, the coefficient buffer on the
-north edge, and the permute fence at the center (red).
+The picture is the GDS of run r9n drawn by `make routed-image`, M2 to M7 (M2 blue, M3 red, M4 green, M5 orange, M6
+purple, M7 cyan). The reference buffers and instruction memories stand on the west side, the
+data memory on the south edge west of center, the coefficient buffer on the north edge east of
+center, and the permute fence at the center. The placed picture of run r2 is
+`runs/vdp_placed.png`.
 
 ## Targets
 
-Figures come from commit `d50052e` and the runs named, whose records are in `runs/`. No run
-has reached a routed database yet, so every timing figure is an estimate before extraction,
-and those that rest on the SRAMs' typical-only views are estimates as well.
+Figures come from run r9n, built by `make signoff FLOW_VARIANT=r9n` at commit `360cf38`,
+whose records are in `runs/` (`runs/signoff.csv` holds the sign-off command's figures). The
+SRAMs have typical views only, so the paths that touch them are estimates at the slow and
+fast corners.
 
-| Target | Requirement | Measured | Run |
+| Target | Requirement | Measured (r9n) | Status |
 |---|---|---|---|
-| clk setup at SS, 5% OCV | met at 1122 ps | -1.0 ps at one endpoint, global-route estimate | r8 |
-| placed clk WNS (trial netlist bar) | no worse than -56 ps | -25.6 ps, ideal clocks | r2 |
-| reg_clk setup | met at 5000 ps | +2638 ps placed | r2 |
-| hold at SS and FF | met | met at both corners with a 10 ps margin, global-route estimate | r8 |
-| core insertion delay | at most 350 ps | 338.5 ps slow, 254.4 ps typical | r8 |
-| clock skew, SRAM pins included | at most 80 ps | 80.3 ps slow (open), 56.7 ps typical | r8 |
-| port registers against the mean | within 30 ps | +37.1 ps slow on px_data (open), +24.7 ps typical | r8 |
-| port budgets | bs 450, rf 560, px 505, reg 2000 ps | in the SDC from the mean clock arrival; `--early` passes | CI |
-| SLVT share | at most 35% of cells | 16.3% | r8 |
-| starting utilization | 48%, 1.2:1, wider than tall | 48.0%, core 192.8 x 160.7 um (1.200) | r2 |
-| standard cells | about 50,000, ceiling 100,000 | 61,083 synthesized (71,195 at 8 lanes) | r2, r1 |
-| routing | signals M1 to M7, M8 and M9 power, no overflow | no global-route overflow; detailed route stopped at 9,772 violations (open) | r8 |
-| static IR drop | at most 3% a rail | not measured (open) | |
-| transform rate | at most 2.0 cycles a block | 2.000 | bench test=workload |
-| luma rate | at least 1.0 pixel a lane a cycle | 4.000 at 4 lanes (1.0 a lane) | bench test=workload |
+| clk setup, slow corner | met at 1122 ps | +8.8 ps | met |
+| hold, every corner and mode | met | +6.5 ps at the fast corner | met |
+| shift mode setup | met at 10000 ps | +3399 ps | met |
+| clock insertion delay | at most 350 ps | 301.5 ps slow, 229.8 typical, 188.6 fast | met |
+| clock skew, SRAM pins included | at most 80 ps | 60.7 ps slow, 46.3 typical, 38.5 fast | met |
+| clk port registers against the mean | within 30 ps | -29.7 ps slow | met |
+| reg_clk port registers against the mean | within 30 ps | -35.0 ps slow on `u_reg_bridge.acknowledge_q` | open |
+| slew | Liberty's 320 ps | 355 ps at 29 clock-gate SE pins on one scan_en branch | open |
+| routing | M1 to M7, M8 and M9 power only, clean | no open, short or rule miss, nothing above M7; DRC and LVS pass | met |
+| static IR drop | at most 3% a rail | 2.52% VDD, 2.33% VSS | met |
+| power, workload at TT | reported | 49.9 mW (41.2 mW in the SRAMs' Liberty figures) | reported |
+| SLVT share | at most 35% of cells | 15.85% | met |
+| starting utilization | 48%, 1.2:1, wider than tall | 48.0%, core 192.51 x 160.38 um | met |
+| standard cells | about 50,000, ceiling 100,000 | 61,165 synthesized, 62,645 placed | met |
+| permute unit paths | recorded | worst +40.8 ps, 20.6% of delay in wire, no overflow | `runs/permute_paths.txt` |
+| transform rate | at most 2.0 cycles a block | 2.000 | met |
+| luma rate | at least 1.0 pixel a lane a cycle | 4.000 at 4 lanes | met |
+| coverage | 90% of lines and branches | 100% lines, 99.78% branches | met |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | met |
 
 ## Status
 
-Closed: the specification (`doc/`), the reference model, the RTL of every unit, the
-testbench (ten runs, all passing, with coverage at 99.85% of lines and 99.34% of branches,
-and 28 of 30 and 19 of 20 mutants caught), the constraints for both modes, and the flow
-through placement with the floorplan, grid, scan chains and pin order. The clock tree and
-global routing are built.
+The block is flat, so there is no hierarchy to time flat. A whole sign-off run on the routed
+layout of r9n ended `SIGNOFF OPEN` with 28 checks passed, in both modes (`func`, `shift`) at
+the slow, typical and fast corners: lock, design, bench, coverage, mutants, gatesim, size,
+equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs,
+corners, parasitics, slack, clocks, sdc, constrained, exceptions, goals and record. The run
+and what its checks left out are in `runs/signoff.rst`. The project's own checks in
+`make signoff` passed the scan shift simulation of all eight chains on the final netlist, the
+four-state reset run, the Vt mix, the permute-path record and the utilization check, and
+failed the clock tree report at the slow and typical corners.
 
-Open: detailed routing, GDS, the hand-off views, and a whole sign-off run on a routed
-layout. A sign-off run on the global-route database of r8 passed design, size, structure,
-placement, equiv, bench, coverage, mutants, macros, gatesim and goals, and failed rtl,
-crossings and grid, which stand in `signoff/pending` with every check that a routed
-database must measure. The block is not signed off, and the RTL is not frozen.
+Open, each in `signoff/pending` with its figure:
+
+* electrical: 29 clock-gate SE pins on one scan_en branch see up to 355 ps of slew at the
+  slow corner (limit 320 ps)
+* the reg_clk acknowledge flop 35.0 ps ahead of its clock's mean at the slow corner, and
+  75.1 ps of slew at the two first-level clk buffers at the typical corner (the project's own
+  limit is 60 ps)
+* mutant 111 survives, and the DRC deck ran on 68 of the die's 340 windows
+
+The block is not signed off.
+
+## RTL freeze
+
+The RTL is frozen as it stands since commit `62e0230`. The outline that the 48% start and the 1.2:1 ratio give
+from the synthesized area is part of the block's limits from now on:
+
+| | Width (um) | Height (um) | Area (um2) |
+|---|---|---|---|
+| die | 194.67 | 162.54 | 31,641.7 |
+| core | 192.51 | 160.38 | 30,874.8 |
+
+After the freeze an RTL change needs a reason from a report, a review finding or a failing
+test. The last changes before it were the shared low-half memory selects of the permute unit
+(the sign-off rtl check could not match the three registers that synthesis merged) and none
+other.
 
 ## Use
 
@@ -64,14 +95,18 @@ The test command, which `.ci/run` calls:
 
 It runs `signoff run signoff/vdp.toml --only lock,design,bench,coverage,mutants`, the flow
 through detailed placement with the project's layout check, and `signoff run --early` on the
-placed database. `make signoff` builds to GDS and runs the whole sign-off and the project's
-own checks (scan shift, four-state reset run, clock tree at every corner, Vt mix, permute
-paths, utilization); it has not yet run end to end.
+placed database. `make signoff` builds to GDS and the hand-off views, runs the whole sign-off
+in both modes at every corner, and then the project's own checks (scan shift, four-state reset
+run, clock tree at every corner, Vt mix, permute paths, utilization). `FLOW_VARIANT` names the
+build folder, and the sign-off reads the same variant. `SIGNOFF_ARGS=--record` renews
+`runs/signoff.csv`.
 
 Other targets: `make model` regenerates `tests/cases/` from the reference model,
 `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` and `views` run the flow
 stages into `build/flow/`, each again only when the content of its inputs changes, and
-`make timing-report` and `make layout-image` read a stage's database.
+`make timing-report`, `make layout-image` and `make routed-image` read a stage's database or
+the GDS. The route stage ends with the timing ECO of `flow/eco.tcl`, which swaps only cells'
+threshold flavours on the extracted routed database.
 
 | Folder | Contents |
 |---|---|
