@@ -14,8 +14,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
 # SRAM leaf buffers, and port registers clocked more than PORT_EARLY_PS ahead of the mean or
 # PORT_LATE_PS after it
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export ROOT_SPLIT_CELL = BUFx12_ASAP7_75t_L
+export ROOT_SPLIT_UM = 60
 export SRAM_CLOCK_CELL = BUFx12_ASAP7_75t_L
-export PORT_EARLY_PS = 28
+export PORT_EARLY_PS = 20
 export PORT_LATE_PS = 22
 export PORT_DELAY_CELL = BUFx2_ASAP7_75t_L
 

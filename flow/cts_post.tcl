@@ -42,6 +42,8 @@ proc driver_location {net} {
 # The tree builder puts the root buffer amid the sinks, so the port's own weak driver would
 # charge the long wire to it. The root buffer moves beside the pin and drives that wire itself.
 set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set root_buffers {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     set bterm [$block findBTerm [get_full_name $source]]
@@ -52,9 +54,41 @@ foreach clock [all_clocks] {
       if {[$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} {
         [$load getInst] setLocation $x $y
         utl::info FLW 915 "root buffer [[$load getInst] getName] moves beside pin [$bterm getName]"
+        lappend root_buffers [$load getInst]
       }
     }
   }
+}
+
+# root wire split
+# A root buffer beside the pin drives a wire of up to 100 um to the first branch point, which
+# slowed the first-level buffers' input edges to 75 ps at the typical corner. A second buffer
+# halfway along the wire drives the rest of it.
+set split_master [[ord::get_db] findMaster $::env(ROOT_SPLIT_CELL)]
+set index 0
+foreach root $root_buffers {
+  set root_net [[$root findITerm Y] getNet]
+  set loads [lsearch -all -inline -not [$root_net getITerms] [$root findITerm Y]]
+  set xs [lmap load $loads {lindex [[$load getInst] getLocation] 0}]
+  set ys [lmap load $loads {lindex [[$load getInst] getLocation] 1}]
+  lassign [$root getLocation] root_x root_y
+  set load_x [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set load_y [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set length [expr {double(abs($load_x - $root_x) + abs($load_y - $root_y)) / $dbu}]
+  if {$length < $::env(ROOT_SPLIT_UM)} continue
+  set buffer [odb::dbInst_create $block $split_master "clkbuf_root_split_$index"]
+  set net [odb::dbNet_create $block "clknet_root_split_$index"]
+  $net setSigType CLOCK
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  [$buffer findITerm A] connect $root_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {($root_x + $load_x) / 2}] [expr {($root_y + $load_y) / 2}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 917 "[$root getName] drives [format %.1f $length] um to its loads, split by [$buffer getName]"
+  incr index
 }
 
 # SRAM clock pins

@@ -9,3 +9,7 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 
 # permute cells join the fence and take no padding before the legalizations after repair
 source $::env(FLOW_DIR)/fence_members.tcl
+
+# Design repair keeps 20% of the slew limit in reserve, because a scan_en branch that met
+# 320 ps at this estimate reached 355 ps once routed (r9n).
+set ::env(SLEW_MARGIN) 20
