@@ -181,3 +181,51 @@ mean at the slow corner. It was inside the window on the tree stage's estimate, 
 delay buffer, and the routed leaf is shorter than estimated. The two first-level ``clk``
 buffers see 75.1 ps of slew at the typical corner, because the root buffer beside the pin
 drives the 97 um wire to them alone. Sign-off's own clock check passes on the same database.
+
+Routed tree of r10
+------------------
+
+Run r10 changed two things for the open items of r9n. The root buffer beside the ``clk`` pin
+drove 89.8 um of wire to its loads, and a BUFx12 now stands halfway along any root wire of
+more than 60 um (``ROOT_SPLIT_UM``). The early bound for port registers went from 28 to
+20 ps, which put a buffer ahead of 81 port registers instead of 42, and 77 late ones were
+raised. ``scripts/clock_tree_report.tcl`` on the final database of r10::
+
+   clock clk insertion min 256.6 (u_xform.u_odd_gate.u_icg_7/CLK) max 319.1 (u_core.u_permute/result[81]$_DFF_P_/CLK) mean 290.4 ps, skew 62.6 ps
+   clock clk port registers 476, worst -28.4 ps from the mean (u_pixel_fifo.u_output_gate.u_icg_29/CLK)
+   clock clk slew worst 54.3 ps (clkbuf_1_0_0_clk/A) over 11275 pins, limit 320 ps
+   FAIL clock reg_clk port register u_reg_bridge.acknowledge_q$_SDFF_PP0_/CLK at 66.1 ps, -34.6 ps from the mean
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - clk insertion max (ps)
+     - clk skew (ps)
+     - Worst clk port register (ps)
+     - Worst reg_clk port register (ps)
+     - Worst clock-pin slew (ps)
+   * - slow
+     - 319.1
+     - 62.6
+     - -28.4
+     - -34.6 (open)
+     - 54.3
+   * - typical
+     - 241.2
+     - 47.9
+     - -21.0
+     - -25.8
+     - 48.2
+   * - fast
+     - 196.5
+     - 40.3
+     - -17.0
+     - -21.0
+     - 45.6
+
+The split buffer took the first-level slew at the typical corner from 75.1 to 48.2 ps and
+added about 17 ps of insertion. The register-port acknowledge flop is still 34.6 ps ahead of
+the ``reg_clk`` mean at the slow corner. The lower early bound did not reach it, so the tree
+stage's estimate must have put it within 20 ps of the mean, and the cause was not read
+further in this run.

@@ -1,8 +1,8 @@
 Routing
 =======
 
-Run r9n is the first run of the block to a routed, clean database. Run r8 before it stopped
-in detailed routing, and its record follows below.
+Run r9n is the first run of the block to a routed, clean database, and run r10 the one that
+was signed off. Run r8 before them stopped in detailed routing, and its record follows below.
 
 Cause of the r8 stall
 ---------------------
@@ -87,6 +87,30 @@ the 101 nets that changed, and routed them again after ``global_route -start_inc
 a fresh session that global route covered every net, and the detailed router then counted
 2,057,466 violations at 80% of its first pass against the old wires, so it was stopped and
 replaced by the flavour swap.
+
+Run r10
+-------
+
+Run r10 starts from the placement of r9n and changes the tree and design repair for the open
+items of the r9n sign-off (the clock tree record has the tree's part). Design repair at
+global route keeps 20% of the slew limit in reserve (``flow/grt_pre.tcl``), because the
+``scan_en`` branch that reached 355 ps after routing had met 320 ps on the global-route
+estimate. It put 155 buffers on 61 nets. Global routing again had no overflow, and detailed
+routing converged in eight passes and 52 minutes::
+
+   [INFO DRT-0199]   Number of violations = 23381.
+   [INFO DRT-0199]   Number of violations = 3327.
+   [INFO DRT-0199]   Number of violations = 2377.
+   [INFO DRT-0199]   Number of violations = 91.
+   [INFO DRT-0199]   Number of violations = 8.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The timing ECO found setup met and made one hold swap::
+
+   [INFO FLW-0930] routed: worst setup slack 6.3 ps, worst hold slack 2.5 ps
+   [INFO FLW-0930] hold pass 1, 1 cells slower: worst setup slack 6.3 ps, worst hold slack 5.3 ps
 
 Run r8
 ------

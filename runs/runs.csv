@@ -10,3 +10,5 @@ r8-drt,4 interpolator lanes,5_2_route (stopped),68019,192.8x160.7,48.0,,,,,,,,97
 r9n-grt,4 lanes with shared low selects,5_1_grt,67069,192.5x160.4,48.0,1.4,0.0,0,,10.0,,0,,16112,fence at 0.40 and HB hold cells; densest 8 um bin 79% (r8 99%); 1888 hold cells
 base-pad-grt,4 lanes with shared low selects,5_1_grt,67673,192.5x160.4,48.0,1.3,0.0,0,,10.0,,0,,16207,one site of padding outside the fence; 16% more global-route demand than r9n; not routed
 r9n-route,4 lanes with shared low selects,5_route,67069,192.5x160.4,48.0,8.8,0.0,0,,5.3,,0,0,16112,detailed route clean after seven passes in 43 minutes; ECO of 21 flavour swaps on the extracted database from -7.2 ps setup
+r10-grt,4 lanes with shared low selects,5_1_grt,67124,192.5x160.4,48.0,-0.2,0.0,1,,9.9,,0,,16120,r9n placement; root wire split; early port bound 20 ps; design repair with a 20% slew margin put 155 buffers on 61 nets
+r10-route,4 lanes with shared low selects,5_route,67124,192.5x160.4,48.0,13.8,0.0,0,,5.3,,0,0,16120,detailed route clean after eight passes in 52 minutes; ECO of 1 flavour swap; sign-off setup and hold at SS and FF
