@@ -9,7 +9,7 @@ RESULTS := $(FLOW_WORK)/results/asap7/vdp/$(FLOW_VARIANT)
 REPORTS := $(FLOW_WORK)/reports/asap7/vdp/$(FLOW_VARIANT)
 LOGS := $(FLOW_WORK)/logs/asap7/vdp/$(FLOW_VARIANT)
 VIEWS := $(CURDIR)/build/views/$(FLOW_VARIANT)
-OUTLINE := $(RESULTS)/outline.mk
+SYNTH_AREA := $(RESULTS)/synth_area.mk
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 is
@@ -21,7 +21,7 @@ DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*x
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
-  NUM_CORES=$(NUM_CORES) RTL_DIR=$(RTL_DIR) OUTLINE_FILE=$(OUTLINE) DONT_USE_CELLS='$(DONT_USE)'
+  NUM_CORES=$(NUM_CORES) RTL_DIR=$(RTL_DIR) SYNTH_AREA_FILE=$(SYNTH_AREA) DONT_USE_CELLS='$(DONT_USE)'
 
 RTL_DIR ?= $(CURDIR)/rtl
 RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
@@ -45,7 +45,7 @@ $(RESULTS)/$(1).inputs: $(if $(3),$(RESULTS)/$(3).inputs) FORCE
 endef
 
 SYNTH_INPUTS := $(RTL) $(COMMON) flow/synth.mk constraints/func.sdc
-FLOORPLAN_INPUTS := $(COMMON) flow/floorplan.mk flow/outline.tcl flow/scan_swap.tcl flow/macro_place.tcl \
+FLOORPLAN_INPUTS := $(COMMON) flow/floorplan.mk flow/synth_area.tcl flow/scan_swap.tcl flow/macro_place.tcl \
   flow/regions.tcl flow/util.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS := $(COMMON) flow/place.mk flow/scan_stitch.tcl flow/pin_place.tcl flow/pixel_pin_order.txt \
   flow/after_global_place.tcl flow/place_checks.tcl flow/fence_members.tcl constraints/func.sdc
@@ -80,9 +80,9 @@ $(RESULTS)/1_synth.odb: $(RESULTS)/1_synth.inputs
 	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
-# floorplan, with the outline from the synthesized area
+# floorplan in the fixed outline, with the synthesized area recorded
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/2_floorplan.inputs $(RESULTS)/1_synth.odb
-	$(ORFS) do-outline
+	$(ORFS) do-synth-area
 	$(ORFS) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
 	  do-2_floorplan do-2_floorplan.sdc
 
@@ -134,11 +134,11 @@ PERMUTE_RECORD ?= runs/permute_paths.txt
 CHECK_CORNERS := slow typical fast
 SPEF := $(RESULTS)/6_final.spef
 
-# Sign-off limits clock-pin slew to 60 ps at the typical corner. At the slow and fast corners
-# the tree is held to the Liberty limit of 320 ps, because the specification sets no other.
+# The clock tree report holds every pin of both trees to the constraints' clock-path transition
+# limit (set_max_transition -clock_path) at every corner and in both modes, and to the tighter
+# 60 ps at the typical corner.
 SLEW_LIMIT_typical := 60
-SLEW_LIMIT_slow := 320
-SLEW_LIMIT_fast := 320
+CLOCK_MODES := func shift
 
 define corner_libs
 $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))) \
@@ -156,14 +156,13 @@ signoff: finish views
 	tests/scan/run.sh $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt $(SIGNOFF_CHECKS)/scan \
 	  || echo scan >> $(SIGNOFF_CHECKS)/failed
 	tests/xprop/run.sh $(RTL_DIR) $(SIGNOFF_CHECKS)/xprop || echo xprop >> $(SIGNOFF_CHECKS)/failed
-	for corner in $(CHECK_CORNERS); do \
-	  CLOCK_DESIGN=$(RESULTS)/6_final.odb CLOCK_SPEF=$(SPEF) CLOCK_SDC=constraints/func.sdc CLOCK_MODE=func \
+	for mode in $(CLOCK_MODES); do for corner in $(CHECK_CORNERS); do \
+	  CLOCK_DESIGN=$(RESULTS)/6_final.odb CLOCK_SPEF=$(SPEF) CLOCK_SDC=constraints/$$mode.sdc CLOCK_MODE=$$mode \
 	  CLOCK_CORNERS=$$corner CLOCK_LIBS_slow="$(LIBS_slow)" CLOCK_LIBS_typical="$(LIBS_typical)" \
-	  CLOCK_LIBS_fast="$(LIBS_fast)" CLOCK_SLEW_LIMIT_PS=$$(case $$corner in typical) echo $(SLEW_LIMIT_typical);; \
-	    slow) echo $(SLEW_LIMIT_slow);; *) echo $(SLEW_LIMIT_fast);; esac) \
-	  openroad -exit -no_init -no_splash scripts/clock_tree_report.tcl | tee $(SIGNOFF_CHECKS)/clock_tree_$$corner.log \
-	    || echo clock_tree_$$corner >> $(SIGNOFF_CHECKS)/failed; \
-	done
+	  CLOCK_LIBS_fast="$(LIBS_fast)" CLOCK_SLEW_LIMIT_PS=$$(test $$corner != typical || echo $(SLEW_LIMIT_typical)) \
+	  openroad -exit -no_init -no_splash scripts/clock_tree_report.tcl | tee $(SIGNOFF_CHECKS)/clock_tree_$${mode}_$$corner.log \
+	    || echo clock_tree_$${mode}_$$corner >> $(SIGNOFF_CHECKS)/failed; \
+	done; done
 	VT_DESIGN=$(RESULTS)/6_final.odb openroad -exit -no_init -no_splash scripts/vt_mix.tcl \
 	  | tee $(SIGNOFF_CHECKS)/vt_mix.log || echo vt_mix >> $(SIGNOFF_CHECKS)/failed
 	PERMUTE_DESIGN=$(RESULTS)/6_final.odb PERMUTE_SPEF=$(SPEF) PERMUTE_SDC=constraints/func.sdc \

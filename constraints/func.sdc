@@ -13,6 +13,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# clock transition
+# Every pin of both trees (buffers, clock gates, SRAM and register clock pins) at most 80 ps at
+# every corner: the typical corner's 60 ps limit scaled by the slow corner's tree delay
+# ratio of 1.32, and a point of the clock cells' characterized tables (5 to 320 ps)
+set_max_transition -clock_path 80 [all_clocks]
+
 # mode
 # scan_mode low keeps the reset synchronizers in the path and the test clock-gate enables off
 set_case_analysis 0 [get_ports scan_mode]

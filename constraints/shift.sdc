@@ -13,6 +13,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# clock transition
+# Every pin of both trees (buffers, clock gates, SRAM and register clock pins) at most 80 ps at
+# every corner: the typical corner's 60 ps limit scaled by the slow corner's tree delay
+# ratio of 1.32, and a point of the clock cells' characterized tables (5 to 320 ps)
+set_max_transition -clock_path 80 [all_clocks]
+
 # mode
 # scan_mode high bypasses the reset synchronizers and turns on every clock gate's test enable
 set_case_analysis 1 [get_ports scan_mode]

@@ -17,7 +17,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export ROOT_SPLIT_CELL = BUFx12_ASAP7_75t_L
 export ROOT_SPLIT_UM = 60
 export SRAM_CLOCK_CELL = BUFx12_ASAP7_75t_L
-export PORT_EARLY_PS = 20
+export PORT_EARLY_PS = 15
 export PORT_LATE_PS = 22
 export PORT_DELAY_CELL = BUFx2_ASAP7_75t_L
 

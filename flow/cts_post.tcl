@@ -150,15 +150,18 @@ estimate_parasitics -placement
 # A clock gate on a port path is clocked a gate delay ahead of the flops, and sign-off holds
 # port registers to a narrow window around the mean arrival. Every port register that is
 # clocked more than PORT_EARLY_PS ahead of the mean gets one buffer ahead of its clock pin.
+# Each sink counts once in the mean: a clock gate's pin is both a register clock pin and a CLK pin.
 set sinks [dict create]
-set totals [dict create]
 foreach pin [concat [all_registers -clock_pins] [get_pins -quiet -hierarchical */CLK]] {
   set arrival [get_property $pin arrival_max_rise]
   set clock [get_full_name [lindex [get_property $pin clocks] 0]]
   if {$clock ne "" && [string is double -strict $arrival] && abs($arrival) < 1e6} {
     dict set sinks [get_full_name $pin] [list $clock $arrival]
-    dict lappend totals $clock $arrival
   }
+}
+set totals [dict create]
+dict for {name entry} $sinks {
+  dict lappend totals {*}$entry
 }
 set mean [dict create]
 foreach clock [dict keys $totals] {
@@ -171,16 +174,51 @@ set port_inputs [all_inputs -no_clocks]
 if {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)} {
   set port_inputs [lsearch -all -inline -not -exact $port_inputs [get_ports scan_en]]
 }
+# Port registers are counted as scripts/clock_tree_report.tcl counts them: the endpoint of every
+# input path, and every register in the fan-in of an output. The worst path's startpoint alone
+# missed u_reg_bridge.acknowledge_q, whose output path to reg_ack is not the worst one through
+# that AND gate, and which was then clocked 34.6 ps ahead of the reg_clk mean in run r10.
+proc port_pin_net {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || $net eq "NULL"} {
+    set net [get_nets -quiet [get_full_name $pin]]
+  }
+  return [expr {$net eq "NULL" ? "" : $net}]
+}
+proc fanin_registers {pin} {
+  set found {}
+  set pending [list $pin]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set pin [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    set net [port_pin_net $pin]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      set cell_name [get_full_name $cell]
+      if {[dict exists $seen $cell_name]} continue
+      dict set seen $cell_name 1
+      if {[llength [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]]
+          || [get_property $cell is_memory] || [get_property $cell is_macro]} {
+        lappend found $cell_name
+      } else {
+        lappend pending {*}[get_pins -quiet -of_objects $cell -filter "direction == input"]
+      }
+    }
+  }
+  return $found
+}
 set port_cells [dict create]
 foreach path [find_timing_paths -from $port_inputs -group_path_count 100000 -endpoint_path_count 1] {
   dict set port_cells [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
 }
 foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
-  set start [get_property $path startpoint]
-  if {[get_property $start direction] ne "input"} {
-    dict set port_cells [get_full_name [get_cells -of_objects $start]] 1
+  foreach cell [fanin_registers [get_property $path endpoint]] {
+    dict set port_cells $cell 1
   }
 }
+utl::info FLW 918 "[dict size $port_cells] port registers"
 set early [dict create]
 foreach cell [dict keys $port_cells] {
   foreach pin [get_pins -quiet -of_objects [get_cells $cell] -filter "is_clock == 1"] {

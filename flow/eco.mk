@@ -1,6 +1,7 @@
 # timing ECO on the routed database, with extracted parasitics at both corners, in ps
 export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN = 5
+# hold closes 1 ps above the specification's 10 ps integration margin
+export ECO_HOLD_MARGIN = 11
 export ECO_HOLD_SETUP_RESERVE = 40
 
 .PHONY: do-eco

@@ -1,9 +1,13 @@
-# outline from the synthesized area
-export OUTLINE_FILE ?= $(WORK_HOME)/outline.mk
--include $(OUTLINE_FILE)
+# Outline, fixed at RTL freeze. The numbers were derived once, from 48% starting utilization
+# and a 1.2:1 core over the frozen RTL's first synthesis (7,651.5 um2 of cells and 7,174.0 um2
+# of macros), rounded to whole sites and rows, with the core 1.08 um inside the die. From then
+# on they are constants, so that no later synthesis, ECO or tool update moves the outline.
+export DIE_AREA = 0 0 194.670 162.540
+export CORE_AREA = 1.080 1.080 193.590 161.460
 export TARGET_UTILIZATION = 48
 export TARGET_ASPECT_RATIO = 1.2
-export CORE_MARGIN_UM = 1.08
+# synthesized area of each run, for the record only
+export SYNTH_AREA_FILE ?= $(WORK_HOME)/synth_area.mk
 
 # scan flops
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl

@@ -12,8 +12,10 @@ export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 
 # timing repair
+# Hold is repaired to 16 ps on estimated wires: the routed and extracted database read 7.5 ps
+# less than the repair's 10 ps in run r10, and the specification asks 10 ps at sign-off.
 export SETUP_SLACK_MARGIN ?= 0
-export HOLD_SLACK_MARGIN ?= 10
+export HOLD_SLACK_MARGIN ?= 16
 export TNS_END_PERCENT ?= 100
 
 # the flow stops on an unconstrained endpoint, an unmatched name, an illegal macro or a loose supply

@@ -1,8 +1,8 @@
 # project steps in the flow's environment
 
-.PHONY: do-outline
-do-outline:
-	OUTLINE_DB=$(RESULTS_DIR)/1_synth.odb $(OPENROAD_CMD) -no_splash $(FLOW_DIR)/outline.tcl
+.PHONY: do-synth-area
+do-synth-area:
+	SYNTH_AREA_DB=$(RESULTS_DIR)/1_synth.odb $(OPENROAD_CMD) -no_splash $(FLOW_DIR)/synth_area.tcl
 
 .PHONY: do-check-layout
 do-check-layout:

@@ -34,23 +34,36 @@ set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
 set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
 
 # outline
-set outline [open $::env(OUTLINE_FILE)]
-foreach line [split [read $outline] "\n"] {
-  if {[regexp {^export (\S+) = (.*)$} $line -> name value]} {
-    set outline_value($name) $value
-  }
+# The die and the core are the constants fixed at RTL freeze (flow/floorplan.mk), to the
+# database unit. The synthesized area of the run gives the starting utilization for the record.
+proc box_um {box} {
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {format %.3f [um $value]}]
 }
-close $outline
-set start_area [expr {$outline_value(SYNTH_CELL_AREA_UM2) + $outline_value(SYNTH_MACRO_AREA_UM2)}]
-set start [expr {100.0 * $start_area / ($core_width * $core_height)}]
-check [expr {abs($start - $::env(TARGET_UTILIZATION)) <= 0.5}] \
-  "starting utilization [format %.2f $start]% (synthesized cells and macros over the core) against $::env(TARGET_UTILIZATION)%"
+proc same_box {box numbers} {
+  foreach value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] number $numbers {
+    if {$value != round($number * $::dbu)} {
+      return 0
+    }
+  }
+  return 1
+}
+check [same_box $die $::env(DIE_AREA)] "die [box_um $die] um is the fixed outline ($::env(DIE_AREA))"
+check [same_box $core $::env(CORE_AREA)] "core [box_um $core] um is the fixed outline ($::env(CORE_AREA))"
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+puts "info: die [format %.2f [um [$die dx]]] x [format %.2f [um [$die dy]]] um, [format %.1f $die_area] um2"
 set aspect [expr {$core_width / $core_height}]
 check [expr {abs($aspect - $::env(TARGET_ASPECT_RATIO)) <= 0.01 && $core_width > $core_height}] \
   "core [format %.3f $core_width] x [format %.3f $core_height] um, aspect [format %.4f $aspect] against $::env(TARGET_ASPECT_RATIO), wider than tall"
-lassign $outline_value(CORE_AREA) x0 y0 x1 y1
-check [expr {abs(($x1 - $x0) - $core_width) < $site_width && abs(($y1 - $y0) - $core_height) < $row_height}] \
-  "core matches the outline written from synthesis ($outline_value(CORE_AREA))"
+set area_file [open $::env(SYNTH_AREA_FILE)]
+foreach line [split [read $area_file] "\n"] {
+  if {[regexp {^export (\S+) = (.*)$} $line -> name value]} {
+    set synth_value($name) $value
+  }
+}
+close $area_file
+set start_area [expr {$synth_value(SYNTH_CELL_AREA_UM2) + $synth_value(SYNTH_MACRO_AREA_UM2)}]
+puts "info: starting utilization [format %.2f [expr {100.0 * $start_area / ($core_width * $core_height)}]]%\
+ (this run's synthesized cells and macros over the fixed core; $::env(TARGET_UTILIZATION)% at the freeze)"
 set placed_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

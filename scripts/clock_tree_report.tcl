@@ -1,6 +1,8 @@
 # usage: CLOCK_DESIGN=<odb or netlist> [CLOCK_SPEF=<spef>] CLOCK_SDC="<sdc> ..." CLOCK_MODE=func
 #        CLOCK_CORNERS="slow fast" CLOCK_LIBS_slow="<lib> ..." CLOCK_LIBS_fast="<lib> ..."
-#        CLOCK_SLEW_LIMIT_PS=<ps> [CLOCK_TOP=vdp] openroad -exit -no_init -no_splash scripts/clock_tree_report.tcl
+#        [CLOCK_SLEW_LIMIT_PS=<ps>] [CLOCK_TOP=vdp] openroad -exit -no_init -no_splash scripts/clock_tree_report.tcl
+# The slew limit at every pin of each tree is the SDC's set_max_transition -clock_path, or
+# CLOCK_SLEW_LIMIT_PS where that is tighter.
 set insertion_limit 350.0
 set skew_limit 80.0
 set port_window 30.0
@@ -43,7 +45,25 @@ if {![info exists ::env(CLOCK_CORNER)]} {
 set corner $::env(CLOCK_CORNER)
 set design [setting CLOCK_DESIGN]
 set mode [setting CLOCK_MODE]
-set slew_limit [setting CLOCK_SLEW_LIMIT_PS]
+# the clock-path transition limit as each SDC sets it; every SDC of the mode must set one
+set slew_limit {}
+foreach sdc [setting CLOCK_SDC] {
+  if {![file readable $sdc]} {
+    fail "cannot read $sdc"
+  }
+  set handle [open $sdc]
+  set text [read $handle]
+  close $handle
+  set found [regexp -all -inline -line {^\s*set_max_transition\s+-clock_path\s+([0-9.]+)\s+\[all_clocks\]} $text]
+  if {[llength $found] != 2} {
+    fail "$sdc sets no single set_max_transition -clock_path on all clocks"
+  }
+  set value [lindex $found 1]
+  set slew_limit [expr {$slew_limit eq {} ? $value : min($slew_limit, $value)}]
+}
+if {[info exists ::env(CLOCK_SLEW_LIMIT_PS)] && $::env(CLOCK_SLEW_LIMIT_PS) ne ""} {
+  set slew_limit [expr {min($slew_limit, $::env(CLOCK_SLEW_LIMIT_PS))}]
+}
 set libs [setting CLOCK_LIBS_$corner]
 puts "corner $corner mode $mode design $design"
 suppress_message STA 1212
@@ -64,7 +84,34 @@ if {[string match *.odb $design]} {
   read_verilog $design
   link_design [expr {[info exists ::env(CLOCK_TOP)] ? $::env(CLOCK_TOP) : "vdp"}]
 }
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, as in the shift mode: the
+# cell's CLK to GCLK arcs carry the condition "(ENA) + (!ENA * SE)", which it does not take as
+# true while ENA is unknown. The gate passes the clock whenever SE is 1, so the report reads a
+# run-time copy of each library that has the condition, without it, in both modes.
+set gate_condition {when : "(ENA) + (!ENA * SE)";}
+set lib_copies [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] clock_tree_libs.[pid]]
 foreach lib $libs {
+  if {![file readable $lib]} {
+    fail "cannot read $lib"
+  }
+  set handle [open $lib rb]
+  set text [read $handle]
+  close $handle
+  if {[string match *.gz $lib]} {
+    set text [zlib gunzip $text]
+  }
+  set text [encoding convertfrom utf-8 $text]
+  set stripped [string map [list $gate_condition {}] $text]
+  set conditions [expr {([string length $text] - [string length $stripped]) / [string length $gate_condition]}]
+  if {$conditions} {
+    file mkdir $lib_copies
+    set copy [file join $lib_copies [file rootname [file tail $lib]].lib]
+    set handle [open $copy w]
+    puts -nonewline $handle $stripped
+    close $handle
+    puts "library [file tail $lib]: $conditions clock-gate arc conditions left out in $copy"
+    set lib $copy
+  }
   read_liberty $lib
 }
 

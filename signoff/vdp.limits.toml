@@ -93,3 +93,9 @@ max = 16.0
 figure = "luma_pixels_per_lane_cycle"
 value = "bench_luma_pixels_per_cycle / bench_interp_lanes"
 min = 1.0
+
+# outline fixed at RTL freeze: die 194.67 x 162.54 um, core 192.51 x 160.38 um (48% start, 1.2:1)
+[[goal]]
+figure = "die_area_um2"
+min = 31600.0
+max = 31650.0
