@@ -151,23 +151,31 @@ estimate_parasitics -placement
 # port registers to a narrow window around the mean arrival. Every port register that is
 # clocked more than PORT_EARLY_PS ahead of the mean gets one buffer ahead of its clock pin.
 # Each sink counts once in the mean: a clock gate's pin is both a register clock pin and a CLK pin.
-set sinks [dict create]
-foreach pin [concat [all_registers -clock_pins] [get_pins -quiet -hierarchical */CLK]] {
-  set arrival [get_property $pin arrival_max_rise]
-  set clock [get_full_name [lindex [get_property $pin clocks] 0]]
-  if {$clock ne "" && [string is double -strict $arrival] && abs($arrival) < 1e6} {
-    dict set sinks [get_full_name $pin] [list $clock $arrival]
+proc clock_sinks {} {
+  set sinks [dict create]
+  foreach pin [concat [all_registers -clock_pins] [get_pins -quiet -hierarchical */CLK]] {
+    set arrival [get_property $pin arrival_max_rise]
+    set clock [get_full_name [lindex [get_property $pin clocks] 0]]
+    if {$clock ne "" && [string is double -strict $arrival] && abs($arrival) < 1e6} {
+      dict set sinks [get_full_name $pin] [list $clock $arrival]
+    }
   }
+  return $sinks
 }
-set totals [dict create]
-dict for {name entry} $sinks {
-  dict lappend totals {*}$entry
+proc clock_means {sinks} {
+  set totals [dict create]
+  dict for {name entry} $sinks {
+    dict lappend totals {*}$entry
+  }
+  set mean [dict create]
+  foreach clock [dict keys $totals] {
+    set values [dict get $totals $clock]
+    dict set mean $clock [expr {[::tcl::mathop::+ {*}$values] / double([llength $values])}]
+  }
+  return $mean
 }
-set mean [dict create]
-foreach clock [dict keys $totals] {
-  set values [dict get $totals $clock]
-  dict set mean $clock [expr {[::tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
+set sinks [clock_sinks]
+set mean [clock_means $sinks]
 
 # scan_en is left free in the flow but held in the sign-off modes, so its paths make no port registers
 set port_inputs [all_inputs -no_clocks]
@@ -219,43 +227,49 @@ foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endp
   }
 }
 utl::info FLW 918 "[dict size $port_cells] port registers"
-set early [dict create]
-foreach cell [dict keys $port_cells] {
-  foreach pin [get_pins -quiet -of_objects [get_cells $cell] -filter "is_clock == 1"] {
-    set name [get_full_name $pin]
-    if {![dict exists $sinks $name]} continue
-    lassign [dict get $sinks $name] clock arrival
-    if {$arrival < [dict get $mean $clock] - $::env(PORT_EARLY_PS)} {
-      dict lappend early [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName] $pin
+proc buffer_early_registers {port_cells sinks mean prefix} {
+  set block [ord::get_db_block]
+  set early [dict create]
+  foreach cell [dict keys $port_cells] {
+    foreach pin [get_pins -quiet -of_objects [get_cells $cell] -filter "is_clock == 1"] {
+      set name [get_full_name $pin]
+      if {![dict exists $sinks $name]} continue
+      lassign [dict get $sinks $name] clock arrival
+      if {$arrival < [dict get $mean $clock] - $::env(PORT_EARLY_PS)} {
+        dict lappend early [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName] $pin
+      }
     }
   }
-}
-set delay_master [[ord::get_db] findMaster $::env(PORT_DELAY_CELL)]
-set delayed 0
-foreach net_name [dict keys $early] {
-  set net [$block findNet $net_name]
-  set buffer [odb::dbInst_create $block $delay_master "clkdelay_$delayed"]
-  set delayed_net [odb::dbNet_create $block "clkdelay_net_$delayed"]
-  $delayed_net setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $delayed_net
-  set xs {}
-  set ys {}
-  foreach pin [dict get $early $net_name] {
-    set iterm [sta::sta_to_db_pin $pin]
-    $iterm disconnect
-    $iterm connect $delayed_net
-    lassign [[$iterm getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
+  set delay_master [[ord::get_db] findMaster $::env(PORT_DELAY_CELL)]
+  set delayed 0
+  set index 0
+  foreach net_name [dict keys $early] {
+    set net [$block findNet $net_name]
+    set buffer [odb::dbInst_create $block $delay_master "${prefix}_$index"]
+    set delayed_net [odb::dbNet_create $block "${prefix}_net_$index"]
+    $delayed_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed_net
+    set xs {}
+    set ys {}
+    foreach pin [dict get $early $net_name] {
+      set iterm [sta::sta_to_db_pin $pin]
+      $iterm disconnect
+      $iterm connect $delayed_net
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    $buffer setLocation [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $buffer setPlacementStatus PLACED
+    incr delayed [llength [dict get $early $net_name]]
+    incr index
   }
-  $buffer setLocation [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  $buffer setPlacementStatus PLACED
-  incr delayed [llength [dict get $early $net_name]]
+  global_connect
+  estimate_parasitics -placement
+  return $delayed
 }
-global_connect
-utl::info FLW 914 "$delayed early port registers get a clock buffer"
-estimate_parasitics -placement
+utl::info FLW 914 "[buffer_early_registers $port_cells $sinks $mean clkdelay] early port registers get a clock buffer"
 
 # late port registers
 # A port register clocked more than PORT_LATE_PS after the mean takes its clock one level up
@@ -331,5 +345,14 @@ utl::info FLW 916 "[dict size $late] late port registers, $raised raised one tre
 
 repair_timing_helper
 source $::env(FLOW_DIR)/fence_members.tcl
+detailed_placement
+
+# early port registers, again
+# The raised registers, repair and legalization move arrivals after the first pass: in run r11
+# the pixel output gates read 28 to 31 ps ahead of the mean after them. A second pass on the
+# legalized tree buffers what is early now, and global routing repairs the hold that this costs.
+estimate_parasitics -placement
+set sinks [clock_sinks]
+utl::info FLW 919 "[buffer_early_registers $port_cells $sinks [clock_means $sinks] clkdelay_final] early port registers get a clock buffer after repair"
 detailed_placement
 check_placement -verbose
