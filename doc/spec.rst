@@ -642,6 +642,24 @@ There are two modes, each with its own SDC:
 The uncertainties apply in both modes. Setup is checked at SS with a 5% OCV
 derate, and hold at SS and FF.
 
+Every pin of both clock trees (buffers, clock gates, SRAM and register clock
+pins) has a transition of at most 80 ps at every corner and in both modes.
+The typical corner is held to 60 ps. The slow corner's tree delays are 1.32
+times the typical ones (319.1 and 241.2 ps of insertion delay in run r10),
+which scales 60 ps to 79 ps, and 80 ps is a point of the clock cells'
+characterized tables (5 to 320 ps), so no clock edge is read from the coarse
+160 to 320 ps segment. At 7% of the 1122 ps period this keeps the edge short
+against the setup and hold windows of the subsystem, which balances the block
+against four others. Both SDCs set it with ``set_max_transition
+-clock_path``.
+
+Hold slack is at least 10 ps at every corner in both modes. The subsystem
+times this block flat, and flat hold inside an ASAP7 block has read 4 to 6 ps
+worse than the block timed alone. The margin takes the upper figure, 6 ps,
+and 4 ps more for the wires at the ports, which the subsystem extracts
+itself. Layout repairs hold to 16 ps on estimated wires, and the timing ECO
+on the routed database closes the rest by threshold-flavour swaps.
+
 In ``func``, paths between ``clk`` and ``reg_clk`` and from the reset pins
 into their synchronizers are bounded by ``set_max_delay`` of 1122 ps with
 ``-ignore_clock_latency``, and their hold checks are removed. Every such path
@@ -763,8 +781,10 @@ subsystem. The tightest port path is ``px_ready``, which must reach the load
 enable of the 128-bit pixel output register within 582 ps.
 
 Registers on port paths arrive within 30 ps of the mean clock arrival at
-every corner. This keeps the budgets valid against the mean and is tighter
-than the 80 ps skew cap.
+every corner in ``func``. This keeps the budgets valid against the mean and is
+tighter than the 80 ps skew cap. In ``shift`` the reset pins are test inputs,
+so every register and clock gate behind them is on a port path, and the
+window is 100 ps, 1% of the shift period and a thirtieth of the scan budget.
 
 The reset pins carry no input delay in ``func``. They are bounded as
 asynchronous inputs into their synchronizers, and in ``shift`` they are test
@@ -803,9 +823,12 @@ plus the macro area, over the core area::
 
 The six macros take 2 x 702.2 + 3 x 1404.5 + 1556.1 = 7,174 um2 (see the
 table below). With the plan's estimate of about 7,000 um2 of
-standard cells, the core is about 29,500 um2, or 188 x 157 um. The outline is
-recomputed from each synthesis, rounded to whole rows and sites, and was
-fixed at RTL freeze from the frozen RTL's 7,651.5 um2 of standard cells:
+standard cells, the core is about 29,500 um2, or 188 x 157 um. At RTL freeze
+the outline was derived once from the frozen RTL's first synthesis, with
+7,651.5 um2 of standard cells, and rounded to whole rows and sites. From then
+on the die and the core are fixed numbers in the floorplan settings, so that
+no later synthesis, ECO or tool update moves them, and the layout check in CI
+holds the placed design to them:
 
 ======= ========== =========== ==========
 Outline Width (um) Height (um) Area (um2)
@@ -814,8 +837,9 @@ die     194.67     162.54      31,641.7
 core    192.51     160.38      30,874.8
 ======= ========== =========== ==========
 
-The core starts 1.08 um inside the die on every side. The cell area, the
-outline and the utilization of each synthesis are recorded in ``runs/``.
+The core starts 1.08 um inside the die on every side. Each run records its
+synthesized area and the starting utilization that it gives in the fixed
+core.
 
 Macros
 ------
@@ -898,8 +922,10 @@ corner. The subsystem balances this block against the other three decoders
 and the deblocking filter without buffering of its own, so the insertion
 delay is a hand-off figure. The sign-off command counts only the level's
 registers, so the project's own script measures every sink, SRAM clock pins
-included, and ``make signoff`` fails on a miss. Registers on port paths
-arrive within 30 ps of the mean at every corner, in both clock domains.
+included, in both modes at every corner, and ``make signoff`` fails on a
+miss. Registers on port paths arrive within the windows of the timing
+budgets in both clock domains, and every pin of both trees is held to the
+80 ps clock-path transition limit (60 ps at the typical corner).
 
 Power grid
 ----------

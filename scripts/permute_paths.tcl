@@ -91,41 +91,65 @@ note [format "cells %d matching *%s*, region %.2f %.2f %.2f %.2f um" [llength $c
         [expr {double($x_low) / $dbu}] [expr {double($y_low) / $dbu}] [expr {double($x_high) / $dbu}] \
         [expr {double($y_high) / $dbu}]]
 
-# worst paths through the unit, one for each endpoint
-set paths [find_timing_paths -through $cells -path_delay max -group_path_count $path_count \
-             -endpoint_path_count 1 -sort_by_slack]
-if {[llength $paths] == 0} {
-  lappend failures "no timed path through the unit"
+# worst paths into, through and out of the unit, one for each endpoint
+# A path that ends on a unit register or clock-gate enable passes none of the unit's pins, and one
+# that starts at a unit register leaves from its clock pin, so each needs a query of its own. A
+# query frees the paths of the one before, so each path is measured as it is found.
+proc measure {path} {
+  set points [get_property $path points]
+  set wire 0.0
+  set previous ""
+  foreach point $points {
+    set pin [get_property $point pin]
+    set time [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "input"} {
+      set wire [expr {$wire + $time - $previous}]
+    }
+    set previous $time
+  }
+  set total [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+  return [list [get_property $path slack] $wire $total [get_full_name [get_property $path startpoint]]]
+}
+set unit_inputs [get_pins -quiet -of_objects $cells -filter "direction == input"]
+set by_endpoint [dict create]
+set found [dict create]
+foreach {kind query} [list through [list -through $cells] into [list -to $unit_inputs] out [list -from $cells]] {
+  set count 0
+  foreach path [find_timing_paths {*}$query -path_delay max -group_path_count $path_count \
+                  -endpoint_path_count 1 -sort_by_slack] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set figures [measure $path]
+    incr count
+    if {![dict exists $by_endpoint $endpoint] || [lindex $figures 0] < [lindex [dict get $by_endpoint $endpoint] 0]} {
+      dict set by_endpoint $endpoint $figures
+    }
+  }
+  dict set found $kind $count
+}
+note "paths found: [dict get $found through] through the unit, [dict get $found into] into it, [dict get $found out] out of it"
+set ranked [lsort -real -index 1 [lmap {endpoint figures} $by_endpoint {list $endpoint {*}$figures}]]
+set ranked [lrange $ranked 0 [expr {$path_count - 1}]]
+if {[llength $ranked] == 0} {
+  lappend failures "no timed path into, through or out of the unit"
 } else {
   set shares {}
   set worst_slack ""
-  foreach path $paths {
-    set points [get_property $path points]
-    set wire 0.0
-    set previous ""
-    foreach point $points {
-      set pin [get_property $point pin]
-      set time [get_property $point arrival]
-      if {$previous ne "" && [get_property $pin direction] eq "input"} {
-        set wire [expr {$wire + $time - $previous}]
-      }
-      set previous $time
-    }
-    set total [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+  foreach entry $ranked {
+    lassign $entry endpoint slack wire total startpoint
     if {$total <= 0} continue
     lappend shares [expr {$wire / $total}]
-    set slack [get_property $path slack]
     if {$worst_slack eq "" || $slack < $worst_slack} {
       set worst_slack $slack
       set worst_share [lindex $shares end]
-      set worst_endpoint [get_full_name [get_property $path endpoint]]
+      set worst_endpoint $endpoint
+      set worst_startpoint $startpoint
     }
   }
   if {[llength $shares] == 0} {
     lappend failures "no path with a positive data delay"
   } else {
     set mean [expr {[::tcl::mathop::+ {*}$shares] / [llength $shares]}]
-    note [format "worst setup slack %.1f ps at %s" $worst_slack $worst_endpoint]
+    note [format "worst setup slack %.1f ps from %s to %s" $worst_slack $worst_startpoint $worst_endpoint]
     note [format "wire share of delay: mean %.1f%% over %d endpoints, worst path %.1f%%" \
             [expr {100 * $mean}] [llength $shares] [expr {100 * $worst_share}]]
   }
