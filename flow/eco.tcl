@@ -43,14 +43,26 @@ proc swap_flavour {inst order} {
   return 0
 }
 
-proc path_cells {path} {
+# cells of a path's data part, without the clock tree, optionally without the capturing cell
+proc path_cells {path {capture 1}} {
   set cells [dict create]
-  foreach point [get_property $path points] {
+  set points [get_property $path points]
+  if {!$capture} {
+    set points [lrange $points 0 end-1]
+  }
+  foreach point $points {
     set pin [get_property $point pin]
     if {[get_property $pin is_port]} continue
     set cell [get_cells -of_objects $pin]
     set inst [sta::sta_to_db_inst $cell]
-    if {![[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock]} continue
+    set clock_cell 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock_cell 1
+      }
+    }
+    if {!$clock_cell} {
       dict set cells $inst $cell
     }
   }
@@ -63,34 +75,58 @@ set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
 set swapped 0
 
 # setup: one flavour faster along every path under the margin
+# A swap frees the paths that the timer has found, so each pass reads all its paths first.
 for {set pass 1} {$pass <= 8 && $setup < $::env(ECO_SETUP_MARGIN)} {incr pass} {
-  set count 0
+  set candidates [dict create]
   foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) \
                   -group_path_count 1000 -endpoint_path_count 1] {
-    foreach inst [dict keys [path_cells $path]] {
-      incr count [swap_flavour $inst $faster]
-    }
+    set candidates [dict merge $candidates [path_cells $path]]
+  }
+  set count 0
+  foreach inst [dict keys $candidates] {
+    incr count [swap_flavour $inst $faster]
   }
   incr swapped $count
   lassign [worst_slacks "setup pass $pass, $count cells faster"] setup hold
   if {$count == 0} break
 }
 
-# hold: one flavour slower on combinational cells of short paths whose setup slack allows it
-for {set pass 1} {$pass <= 8 && $hold < $::env(ECO_HOLD_MARGIN)} {incr pass} {
-  set count 0
+# hold: one flavour slower on the cells of short paths whose setup slack allows it
+# The launching flop counts too, because a scan path from one flop's output to the next one's
+# scan input has no other cell. Every setup slack is read before the pass swaps anything.
+for {set pass 1} {$pass <= 12 && $hold < $::env(ECO_HOLD_MARGIN)} {incr pass} {
+  set candidates [dict create]
   foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) \
-                  -group_path_count 1000 -endpoint_path_count 1] {
-    dict for {inst cell} [path_cells $path] {
-      if {[[$inst getMaster] isSequential]} continue
-      set output [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
-      if {[get_property $output slack_max] > $::env(ECO_HOLD_SETUP_RESERVE)} {
-        incr count [swap_flavour $inst $slower]
-      }
+                  -group_path_count 5000 -endpoint_path_count 1] {
+    set candidates [dict merge $candidates [path_cells $path 0]]
+  }
+  set chosen {}
+  dict for {inst cell} $candidates {
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set setup_slack [::tcl::mathfunc::min {*}[lmap output $outputs {get_property $output slack_max}]]
+    if {$setup_slack > $::env(ECO_HOLD_SETUP_RESERVE)} {
+      lappend chosen $inst
     }
   }
-  incr swapped $count
+  set count 0
+  set undo {}
+  foreach inst $chosen {
+    set master [$inst getMaster]
+    if {[swap_flavour $inst $slower]} {
+      lappend undo $inst $master
+      incr count
+    }
+  }
   lassign [worst_slacks "hold pass $pass, $count cells slower"] setup hold
+  # a pass that costs the setup margin is taken back, and the swaps stop there
+  if {$setup < $::env(ECO_SETUP_MARGIN)} {
+    foreach {inst master} $undo {
+      $inst swapMaster $master
+    }
+    lassign [worst_slacks "hold pass $pass taken back"] setup hold
+    break
+  }
+  incr swapped $count
   if {$count == 0} break
 }
 
