@@ -1,7 +1,40 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_drt.odb 5_1_grt.sdc
-set_propagated_clock [all_clocks]
+if {$::env(ECO_STEP) ne "shift"} {
+  load_design 5_2_route_drt.odb 5_1_grt.sdc
+  set_propagated_clock [all_clocks]
+} else {
+  # shift mode, after the functional swaps
+  # The reset pins are test inputs in this mode and keep their hold checks, which the flow's
+  # functional constraints remove. OpenSTA passes no clock through a clock gate whose SE is
+  # held at 1 while its arcs carry the condition below, so the libraries are read from run-time
+  # copies without it, and the gated flops keep their clocks.
+  set condition {when : "(ENA) + (!ENA * SE)";}
+  set copies $::env(OBJECTS_DIR)/eco_libs
+  file mkdir $copies
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+      if {![string match *.gz $lib]} {
+        set handle [open $lib]
+        set text [read $handle]
+        close $handle
+        if {[string first $condition $text] >= 0} {
+          set lib $copies/[file tail $lib]
+          set handle [open $lib w]
+          puts -nonewline $handle [string map [list $condition {}] $text]
+          close $handle
+        }
+      }
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $::env(RESULTS_DIR)/5_2_route.odb
+  set ::clock_tree_built 1
+  read_sdc $::env(SHIFT_SDC_FILE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 set db [ord::get_db]
+set block [ord::get_db_block]
 
 # extracted parasitics, read once for each corner
 # Extraction drops the router's patch wires from the database, so it runs in a session of its
@@ -69,10 +102,94 @@ proc path_cells {path {capture 1}} {
   return $cells
 }
 
-lassign [worst_slacks "routed"] setup hold
 set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
 set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
+
+# shift: one flavour slower on the cells of short paths from the test and reset inputs
+if {$::env(ECO_STEP) eq "shift"} {
+  lassign [worst_slacks "shift"] setup hold
+  set swapped 0
+  for {set pass 1} {$pass <= 4 && $hold < $::env(ECO_HOLD_MARGIN)} {incr pass} {
+    set chosen {}
+    foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min \
+                    -slack_max $::env(ECO_HOLD_MARGIN) -group_path_count 1000 -endpoint_path_count 1] {
+      dict for {inst cell} [path_cells $path 0] {
+        set outputs [get_pins -of_objects $cell -filter "direction == output"]
+        if {[::tcl::mathfunc::min {*}[lmap output $outputs {get_property $output slack_max}]] > $::env(ECO_HOLD_SETUP_RESERVE)} {
+          lappend chosen $inst
+        }
+      }
+    }
+    set count 0
+    foreach inst [lsort -unique $chosen] {
+      incr count [swap_flavour $inst $slower]
+    }
+    incr swapped $count
+    lassign [worst_slacks "shift hold pass $pass, $count cells slower"] setup hold
+    if {$count == 0} break
+  }
+  utl::info FLW 933 "$swapped flavour swaps for shift-mode hold"
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+  exit
+}
+
+lassign [worst_slacks "routed"] setup hold
 set swapped 0
+
+# late port registers behind the tree hook's delay buffers
+# A delay buffer ahead of an early clock gate makes the gate's flops late by the same amount:
+# in run r11 the pixel output flops behind them came out 39 ps after the clk mean at the slow
+# corner. Such a buffer, and then the gates that it drives, take a faster flavour until its
+# sinks lie within ECO_CLOCK_LATE_PS of the mean.
+proc clock_mean {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [lsort -unique [concat [all_registers -clock_pins] [get_pins -quiet -hierarchical */CLK]]] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6
+        && [get_full_name [lindex [get_property $pin clocks] 0]] eq $clock} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+proc latest_sink {net} {
+  set latest {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      set below [latest_sink [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+    } else {
+      set below [get_property $pin arrival_max_rise]
+    }
+    if {[string is double -strict $below] && ($latest eq {} || $below > $latest)} {
+      set latest $below
+    }
+  }
+  return $latest
+}
+set clock_swaps 0
+foreach buffer [get_cells -quiet clkdelay*] {
+  set net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+  set gates {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      lappend gates [sta::sta_to_db_inst $cell]
+    }
+  }
+  set clock [get_full_name [lindex [get_property [get_pins -of_objects $buffer -filter "direction == input"] clocks] 0]]
+  foreach step [list [list [sta::sta_to_db_inst $buffer]] $gates] {
+    if {[latest_sink $net] <= [clock_mean $clock] + $::env(ECO_CLOCK_LATE_PS)} break
+    foreach inst $step {
+      incr clock_swaps [swap_flavour $inst $faster]
+    }
+  }
+}
+utl::info FLW 932 "$clock_swaps clock cells faster behind the delay buffers"
+lassign [worst_slacks "clock swaps"] setup hold
+incr swapped $clock_swaps
 
 # setup: one flavour faster along every path under the margin
 # A swap frees the paths that the timer has found, so each pass reads all its paths first.
