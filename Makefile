@@ -52,9 +52,9 @@ PLACE_INPUTS := $(COMMON) flow/place.mk flow/scan_stitch.tcl flow/pin_place.tcl 
 CTS_INPUTS := $(COMMON) flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/fence_members.tcl constraints/func.sdc
 GRT_INPUTS := $(COMMON) flow/route.mk flow/grt_pre.tcl flow/fence_members.tcl
 DETAIL_ROUTE_INPUTS := $(COMMON) flow/route.mk
-ROUTE_INPUTS := $(COMMON) flow/eco.mk flow/eco.tcl flow/fence_members.tcl
+ROUTE_INPUTS := $(COMMON) flow/eco.mk flow/eco.tcl flow/fence_members.tcl constraints/shift.sdc
 FINISH_INPUTS := $(COMMON) flow/finish.mk flow/final_pre.tcl flow/final_post.tcl
-VIEW_INPUTS := flow/views.tcl constraints/func.sdc constraints/shift.sdc flow/pixel_pin_order.txt
+VIEW_INPUTS := flow/views.tcl constraints/func.sdc constraints/shift.sdc flow/pixel_pin_order.txt /opt/signoff/sdc.tcl
 
 $(eval $(call stage_inputs,1_synth,$(SYNTH_INPUTS)))
 $(eval $(call stage_inputs,2_floorplan,$(FLOORPLAN_INPUTS),1_synth))
@@ -115,16 +115,48 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.inputs $(RESULTS)/5_route.odb
 
 # hand-off views: abstract LEF, Liberty per corner, netlist, SPEF, SDC by mode, pin order
 VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
 
 views: $(VIEWS)/views.done
 
+# Each mode's constraints are resolved on the routed tree in a session of each corner, as the
+# sign-off reads them, and the last corner's session writes the hand-off SDC from all of them.
+# flow/ keeps what each session held, for read-views.
 $(VIEWS)/views.done: $(RESULTS)/views.inputs $(RESULTS)/6_final.gds
-	mkdir -p $(VIEWS)
+	mkdir -p $(VIEWS) $(LOGS)
+	rm -rf $(VIEWS)/flow $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(mode).sdc)
 	for corner in $(VIEW_CORNERS); do \
 	  $(ORFS) do-views VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS); \
 	done
-	cp constraints/func.sdc constraints/shift.sdc flow/pixel_pin_order.txt $(VIEWS)/
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  $(ORFS) do-script SCRIPT=$(CURDIR)/flow/views.tcl SCRIPT_LOG=$(LOGS)/views_$${mode}_$$corner.log \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_DIR=$(VIEWS) \
+	    VIEW_SDC=$(CURDIR)/constraints/$$mode.sdc; \
+	done; done
+	cp flow/pixel_pin_order.txt $(VIEWS)/
 	touch $@
+
+# the views as an integrator reads them: abstract and models in OpenROAD, timing in OpenSTA
+READ_VIEWS := $(VIEWS)/read
+
+.PHONY: read-views
+read-views:
+	test -f $(VIEWS)/views.done
+	mkdir -p $(READ_VIEWS)
+	rm -f $(READ_VIEWS)/failed
+	VIEW_DIR=$(VIEWS) VIEW_TECH_LEF=$(firstword $(wildcard $(PLATFORM_DIR)/lef/asap7_tech_*.lef)) \
+	  VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_LAYERS_H="$$($(ORFS) print-IO_PLACER_H | sed 's/^[^:]*: *//')" \
+	  VIEW_LAYERS_V="$$($(ORFS) print-IO_PLACER_V | sed 's/^[^:]*: *//')" \
+	  openroad -exit -no_init -no_splash -threads 1 scripts/read_views.tcl 2>&1 | tee $(READ_VIEWS)/abstract.log \
+	  || echo abstract >> $(READ_VIEWS)/failed
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  VIEW_DIR=$(VIEWS) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_LIBS_slow="$(LIBS_slow)" \
+	  VIEW_LIBS_typical="$(LIBS_typical)" VIEW_LIBS_fast="$(LIBS_fast)" \
+	  sta -no_splash -exit -threads 1 scripts/read_views.tcl 2>&1 | tee $(READ_VIEWS)/timing_$${mode}_$$corner.log \
+	    || echo timing_$${mode}_$$corner >> $(READ_VIEWS)/failed; \
+	done; done
+	if [ -s $(READ_VIEWS)/failed ]; then echo "FAIL read-views: $$(tr '\n' ' ' < $(READ_VIEWS)/failed)"; exit 1; fi
+	echo "PASS read-views"
 
 # sign-off: the command, then the project's own checks on the final layout
 SIGNOFF_CONFIG ?= signoff/vdp.toml
@@ -137,8 +169,12 @@ SPEF := $(RESULTS)/6_final.spef
 # The clock tree report holds every pin of both trees to the constraints' clock-path transition
 # limit (set_max_transition -clock_path) at every corner and in both modes, and to the tighter
 # 60 ps at the typical corner.
+# Port registers lie within 30 ps of the mean in func, where the port budgets bind, and within
+# 100 ps (1% of the period) in shift, where every register behind the reset pins is a port register.
 SLEW_LIMIT_typical := 60
 CLOCK_MODES := func shift
+PORT_WINDOW_func := 30
+PORT_WINDOW_shift := 100
 
 define corner_libs
 $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))) \
@@ -158,6 +194,7 @@ signoff: finish views
 	tests/xprop/run.sh $(RTL_DIR) $(SIGNOFF_CHECKS)/xprop || echo xprop >> $(SIGNOFF_CHECKS)/failed
 	for mode in $(CLOCK_MODES); do for corner in $(CHECK_CORNERS); do \
 	  CLOCK_DESIGN=$(RESULTS)/6_final.odb CLOCK_SPEF=$(SPEF) CLOCK_SDC=constraints/$$mode.sdc CLOCK_MODE=$$mode \
+	  CLOCK_PORT_WINDOW_PS=$$(test $$mode = func && echo $(PORT_WINDOW_func) || echo $(PORT_WINDOW_shift)) \
 	  CLOCK_CORNERS=$$corner CLOCK_LIBS_slow="$(LIBS_slow)" CLOCK_LIBS_typical="$(LIBS_typical)" \
 	  CLOCK_LIBS_fast="$(LIBS_fast)" CLOCK_SLEW_LIMIT_PS=$$(test $$corner != typical || echo $(SLEW_LIMIT_typical)) \
 	  openroad -exit -no_init -no_splash scripts/clock_tree_report.tcl | tee $(SIGNOFF_CHECKS)/clock_tree_$${mode}_$$corner.log \

@@ -1,11 +1,10 @@
 # usage: CLOCK_DESIGN=<odb or netlist> [CLOCK_SPEF=<spef>] CLOCK_SDC="<sdc> ..." CLOCK_MODE=func
 #        CLOCK_CORNERS="slow fast" CLOCK_LIBS_slow="<lib> ..." CLOCK_LIBS_fast="<lib> ..."
-#        [CLOCK_SLEW_LIMIT_PS=<ps>] [CLOCK_TOP=vdp] openroad -exit -no_init -no_splash scripts/clock_tree_report.tcl
+#        CLOCK_PORT_WINDOW_PS=<ps> [CLOCK_SLEW_LIMIT_PS=<ps>] [CLOCK_TOP=vdp] openroad -exit -no_init -no_splash scripts/clock_tree_report.tcl
 # The slew limit at every pin of each tree is the SDC's set_max_transition -clock_path, or
 # CLOCK_SLEW_LIMIT_PS where that is tighter.
 set insertion_limit 350.0
 set skew_limit 80.0
-set port_window 30.0
 
 proc fail {message} {
   puts "FAIL clock_tree: $message"
@@ -45,6 +44,11 @@ if {![info exists ::env(CLOCK_CORNER)]} {
 set corner $::env(CLOCK_CORNER)
 set design [setting CLOCK_DESIGN]
 set mode [setting CLOCK_MODE]
+# port registers within this window of the mean: 30 ps in func, 100 ps in shift
+set port_window [setting CLOCK_PORT_WINDOW_PS]
+if {![string is double -strict $port_window] || $port_window <= 0} {
+  fail "CLOCK_PORT_WINDOW_PS is not a positive number: $port_window"
+}
 # the clock-path transition limit as each SDC sets it; every SDC of the mode must set one
 set slew_limit {}
 foreach sdc [setting CLOCK_SDC] {
