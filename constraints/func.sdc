@@ -20,10 +20,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_max_transition -clock_path 80 [all_clocks]
 
 # mode
-# scan_mode low keeps the reset synchronizers in the path and the test clock-gate enables off
+# scan_mode low keeps the reset synchronizers in the path
 set_case_analysis 0 [get_ports scan_mode]
 
-# scan_en low selects the functional data input of every scan flop. The layout flow sets
+# scan_en low selects the functional data input of every scan flop and turns off every clock
+# gate's test enable. The layout flow sets
 # SCAN_EN_FREE to leave it untied, so that shift paths get hold repair with the functional ones.
 if {![info exists ::env(SCAN_EN_FREE)] || !$::env(SCAN_EN_FREE)} {
   set_case_analysis 0 [get_ports scan_en]

@@ -20,9 +20,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_max_transition -clock_path 80 [all_clocks]
 
 # mode
-# scan_mode high bypasses the reset synchronizers and turns on every clock gate's test enable
+# scan_mode high bypasses the reset synchronizers
 set_case_analysis 1 [get_ports scan_mode]
-# scan_en high selects the scan input of every scan flop
+# scan_en high selects the scan input of every scan flop and turns on every clock gate's test enable
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
@@ -67,12 +67,14 @@ set_input_delay {*}$reg_outside -max 3000 -add_delay $test_in
 set_input_delay {*}$reg_outside -min 0 -add_delay $test_in
 
 # asynchronous crossings
-# clk and reg_clk stay asynchronous while shifting, and no chain crosses between them, so a
-# functional crossing is bounded to one shift period
+# clk and reg_clk stay asynchronous while shifting, and no chain crosses between them. A
+# functional crossing, and the copy of a reset pin's input delay against the other domain's
+# clock, is bounded to one shift period.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # reg_clk to clk, bounded likewise
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-# a crossing has no hold check, because the synchronizer resolves the capture edge
+# a crossing has no hold check, because the synchronizer resolves the capture edge, and a
+# reset pin keeps its hold check against its own domain's clock only
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # reg_clk to clk, likewise
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

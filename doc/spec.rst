@@ -586,7 +586,9 @@ legal widths.
 The count is set in ``vdp_pkg`` after the first synthesis, to the value of the
 two that brings the cell count nearest 50,000. That synthesis gave 71,201
 cells at 8 lanes and 61,089 at 4, so ``INTERP_LANES`` is 4. The run is
-recorded in ``runs/``.
+recorded in ``runs/``. The planned size of the block is the frozen RTL's
+synthesized count at 4 lanes, 61,165 standard cells, which is 22% over the
+early estimate of about 50,000 and inside the ceiling of 100,000.
 
 Interfaces
 ==========

@@ -360,6 +360,9 @@ proc crossing_class {start start_clock end end_clock} {
   if {$source in $::qualified && [string match u_reg_bridge.* $target]} {
     return [expr {[endpoint_kind $end] eq "clock-gate ENA pin" ? "bridge clock-gate enable" : "qualified bridge register"}]
   }
+  if {$::mode eq "shift"} {
+    return [reset_copy_class $start $start_clock $end $end_clock]
+  }
   return ""
 }
 
@@ -383,10 +386,15 @@ proc reset_class {start start_clock end end_clock} {
 }
 
 # classes named by each reason, in report order
+# In shift the reset pins are test inputs timed against both clocks, and the crossing reason
+# names their copies against the other domain's clock.
+set crossing_classes {{synchronizer first stage} {qualified bridge register} {bridge clock-gate enable}}
+if {$mode eq "shift"} {
+  lappend crossing_classes {reset pin against the other clock}
+}
 set named_classes [dict create \
-  crossing {{synchronizer first stage} {qualified bridge register} {bridge clock-gate enable}} \
+  crossing $crossing_classes \
   reset {{reset synchronizer first stage} {gate held by case analysis, path ends}} \
-  reset_copy {{reset pin against the other clock}} \
   scan_en {{scan-flop scan enable} {clock-gate test enable}} \
   scan_mode {{reset synchronizer bypass}}]
 
@@ -647,17 +655,8 @@ foreach exception $exceptions {
     }
   }
   set from [dict get $found from]
-  set through [dict get $found through]
-  set reset_loads 0
-  foreach object $through {
-    if {[sta::object_type $object] eq "Pin" && [get_full_name [get_nets -of_objects $object]] in [dict keys $reset_synchronizers]} {
-      incr reset_loads
-    }
-  }
   if {[llength $from] && [llength [names $from Port]] == [llength $from]} {
     set rule reset
-  } elseif {[llength $through] && $reset_loads == [llength $through]} {
-    set rule reset_copy
   } elseif {[llength [names $from Clock]] || [llength [names [dict get $found to] Clock]]} {
     set rule crossing
   } else {
