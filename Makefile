@@ -163,6 +163,7 @@ SIGNOFF_CONFIG ?= signoff/vdp.toml
 SIGNOFF_NAME ?= vdp
 SIGNOFF_CHECKS := $(CURDIR)/build/checks/$(FLOW_VARIANT)
 PERMUTE_RECORD ?= runs/permute_paths.txt
+EXCEPTION_RECORD ?= runs/exceptions.txt
 CHECK_CORNERS := slow typical fast
 SPEF := $(RESULTS)/6_final.spef
 
@@ -206,6 +207,11 @@ signoff: finish views
 	  PERMUTE_CORNER=slow PERMUTE_LIBS="$(LIBS_slow)" PERMUTE_RECORD=$(PERMUTE_RECORD) \
 	  openroad -exit -no_init -no_splash scripts/permute_paths.tcl \
 	  | tee $(SIGNOFF_CHECKS)/permute_paths.log || echo permute_paths >> $(SIGNOFF_CHECKS)/failed
+	EXCEPTION_DESIGN=$(RESULTS)/6_final.odb EXCEPTION_SPEF=$(SPEF) EXCEPTION_MODES="func shift" \
+	  EXCEPTION_CORNER=slow EXCEPTION_LIBS="$(LIBS_slow)" EXCEPTION_REPORT=$(EXCEPTION_RECORD) \
+	  openroad -exit -no_init -no_splash scripts/exception_report.tcl \
+	  | tee $(SIGNOFF_CHECKS)/exceptions.log || echo exceptions >> $(SIGNOFF_CHECKS)/failed
+	$(MAKE) --no-print-directory read-views || echo read_views >> $(SIGNOFF_CHECKS)/failed
 	$(MAKE) --no-print-directory check-layout CHECK_ODB=$(RESULTS)/6_final.odb \
 	  || echo utilization >> $(SIGNOFF_CHECKS)/failed
 	if [ -s $(SIGNOFF_CHECKS)/failed ]; then echo "FAIL signoff: $$(tr '\n' ' ' < $(SIGNOFF_CHECKS)/failed)"; exit 1; fi

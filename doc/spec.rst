@@ -668,6 +668,183 @@ into their synchronizers are bounded by ``set_max_delay`` of 1122 ps with
 ends on the first stage of a synchronizer. No multicycle path is planned. Any
 that is added needs a proof or a testbench assertion.
 
+Timing exceptions
+-----------------
+
+Each mode's SDC holds its own exceptions, and every exception has its written reason in a
+comment beside it. They are of three kinds: the bounds on the crossings between ``clk`` and
+``reg_clk``, the bounds on the reset pins, and the case analysis that sets the mode. Each covers
+endpoints of the classes below and of no other. The counts are from the closing run r12 at the slow corner, as ``runs/exceptions.txt`` records them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Startpoint
+     - Endpoint
+   * - synchronizer first stage
+     - ``u_reg_bridge.cross_request_q`` or ``u_reg_bridge.core_acknowledge_q``
+     - ``stage1_q`` of ``u_reg_bridge.u_request_sync`` or ``u_reg_bridge.u_acknowledge_sync``,
+       the one that the level feeds
+   * - qualified bridge register
+     - ``write_q``, ``address_q``, ``write_data_q``, ``even_instruction_q``, ``even_valid_q`` or
+       ``core_read_data_q`` of ``u_reg_bridge``
+     - a register of ``u_reg_bridge`` in the other domain
+   * - bridge clock-gate enable
+     - as for a qualified bridge register
+     - the enable of a clock gate of ``u_reg_bridge`` in the other domain
+   * - reset synchronizer first stage
+     - ``rst_n`` or ``reg_rst_n``
+     - ``stage1_q`` of one of the pin's two synchronizers (Resets, Scheme)
+   * - gate held by case analysis
+     - ``rst_n`` or ``reg_rst_n``
+     - an input of a synchronizer's bypass gate whose output ``scan_mode`` holds, so the path
+       ends there
+   * - reset pin against the other clock
+     - ``rst_n`` or ``reg_rst_n``, launched by its input delay against the other domain's clock
+     - any endpoint of that domain
+   * - reset synchronizer bypass
+     - ``scan_mode``
+     - the select of a synchronizer's bypass gate (a pin held)
+   * - scan-flop scan enable, clock-gate test enable
+     - ``scan_en``
+     - the ``SE`` pin of a scan flop or of a clock gate (a pin held)
+
+An endpoint is a pin with a timing check (a register data pin or a clock-gate enable) or an
+output port at which a covered path ends. A setup and a hold exception are counted apart, and an endpoint that paths of two
+classes reach is counted under both. For a case analysis the count is of the cell pins that the
+constant reaches through buffers and inverters.
+
++----------------------------+----------------------------+----------------------------------+-----------+
+| Exception (``func``)       | Reason                     | Class                            | Endpoints |
++============================+============================+==================================+===========+
+| ``set_case_analysis 0`` on | keeps the reset            | reset synchronizer bypass        | 8 pins    |
+| ``scan_mode``              | synchronizers in the path  |                                  |           |
++----------------------------+----------------------------+----------------------------------+-----------+
+| ``set_case_analysis 0`` on | selects the functional     | scan-flop scan enable            | 7775 pins |
+| ``scan_en``                | input of every scan flop   +----------------------------------+-----------+
+|                            | and turns off every clock  | clock-gate test enable           | 1065 pins |
+|                            | gate's test enable         |                                  |           |
++----------------------------+----------------------------+----------------------------------+-----------+
+| ``set_max_delay 1122``,    | asynchronous crossing,     | synchronizer first stage         | 1         |
+| ``clk`` to ``reg_clk``     | bounded to one core period +----------------------------------+-----------+
+|                            |                            | qualified bridge register        | 32        |
++----------------------------+----------------------------+----------------------------------+-----------+
+| ``set_max_delay 1122``,    | asynchronous crossing,     | synchronizer first stage         | 1         |
+| ``reg_clk`` to ``clk``     | bounded to one core period +----------------------------------+-----------+
+|                            |                            | qualified bridge register        | 136       |
+|                            |                            +----------------------------------+-----------+
+|                            |                            | bridge clock-gate enable         | 15        |
++----------------------------+----------------------------+----------------------------------+-----------+
+| ``set_false_path -hold``,  | the synchronizer resolves  | synchronizer first stage         | 1         |
+| ``clk`` to ``reg_clk``     | the capture edge           +----------------------------------+-----------+
+|                            |                            | qualified bridge register        | 32        |
++----------------------------+----------------------------+----------------------------------+-----------+
+| ``set_false_path -hold``,  | the synchronizer resolves  | synchronizer first stage         | 1         |
+| ``reg_clk`` to ``clk``     | the capture edge           +----------------------------------+-----------+
+|                            |                            | qualified bridge register        | 136       |
+|                            |                            +----------------------------------+-----------+
+|                            |                            | bridge clock-gate enable         | 15        |
++----------------------------+----------------------------+----------------------------------+-----------+
+| ``set_max_delay 1122``     | asynchronous inputs,       | reset synchronizer first stage   | 4         |
+| from the reset pins        | bounded to one core period +----------------------------------+-----------+
+|                            |                            | gate held by case analysis       | 2         |
++----------------------------+----------------------------+----------------------------------+-----------+
+| ``set_false_path -hold``   | an asynchronous input has  | reset synchronizer first stage   | 4         |
+| from the reset pins        | no hold check              +----------------------------------+-----------+
+|                            |                            | gate held by case analysis       | 2         |
++----------------------------+----------------------------+----------------------------------+-----------+
+
+In ``func`` every covered endpoint is in a class of its reason. The bound and the hold
+exception of each direction cover the same endpoints, 33 from ``clk`` to ``reg_clk`` and 152
+from ``reg_clk`` to ``clk``. From ``reg_clk`` the held request fields reach the instruction
+pair, start, ``BS_END``, mailbox and read-data registers of the core side and the enables of
+their clock gates. From ``clk`` only the read data crosses, into the 32 read-data registers.
+Each handshake level reaches exactly its own first stage. The reset pins reach the four first
+stages and two bypass gates. ``scan_mode`` holds the outputs of those gates, so no register is
+reached through them.
+
++----------------------------+----------------------------+----------------------------------+-----------+
+| Exception (``shift``)      | Reason                     | Class                            | Endpoints |
++============================+============================+==================================+===========+
+| ``set_case_analysis 1`` on | bypasses the reset         | reset synchronizer bypass        | 8 pins    |
+| ``scan_mode``              | synchronizers              |                                  |           |
++----------------------------+----------------------------+----------------------------------+-----------+
+| ``set_case_analysis 1`` on | selects the scan input of  | scan-flop scan enable            | 7775 pins |
+| ``scan_en``                | every scan flop and turns  +----------------------------------+-----------+
+|                            | the clock-gate test        | clock-gate test enable           | 1065 pins |
+|                            | enables on                 |                                  |           |
++----------------------------+----------------------------+----------------------------------+-----------+
+| ``set_max_delay 10000``,   | asynchronous crossing, and | synchronizer first stage         | 1         |
+| ``clk`` to ``reg_clk``     | a reset pin's copy against +----------------------------------+-----------+
+|                            | the other clock, bounded   | qualified bridge register        | 32        |
+|                            |                            +----------------------------------+-----------+
+|                            | to one shift period        | reset pin against the other      | 50        |
+|                            |                            | clock                            |           |
++----------------------------+----------------------------+----------------------------------+-----------+
+| ``set_max_delay 10000``,   | asynchronous crossing, and | synchronizer first stage         | 1         |
+| ``reg_clk`` to ``clk``     | a reset pin's copy against +----------------------------------+-----------+
+|                            | the other clock, bounded   | qualified bridge register        | 136       |
+|                            |                            +----------------------------------+-----------+
+|                            | to one shift period        | bridge clock-gate enable         | 15        |
+|                            |                            +----------------------------------+-----------+
+|                            |                            | reset pin against the other      | 1968      |
+|                            |                            | clock                            |           |
++----------------------------+----------------------------+----------------------------------+-----------+
+| ``set_false_path -hold``,  | the synchronizer resolves  | synchronizer first stage         | 1         |
+| ``clk`` to ``reg_clk``     | the capture edge, and a    +----------------------------------+-----------+
+|                            | reset pin keeps its hold   | qualified bridge register        | 32        |
+|                            | check against its own      +----------------------------------+-----------+
+|                            | clock only                 | reset pin against the other      | 50        |
+|                            |                            | clock                            |           |
++----------------------------+----------------------------+----------------------------------+-----------+
+| ``set_false_path -hold``,  | the synchronizer resolves  | synchronizer first stage         | 1         |
+| ``reg_clk`` to ``clk``     | the capture edge, and a    +----------------------------------+-----------+
+|                            | reset pin keeps its hold   | qualified bridge register        | 136       |
+|                            |                            +----------------------------------+-----------+
+|                            |                            | bridge clock-gate enable         | 15        |
+|                            |                            +----------------------------------+-----------+
+|                            |                            | reset pin against the other      | 1968      |
+|                            |                            | clock                            |           |
++----------------------------+----------------------------+----------------------------------+-----------+
+
+In ``shift`` the reset pins are test inputs with input delays against both clocks, because
+each reaches both domains through the bypassed synchronizers. A path from either pin that is
+launched against the other domain's clock is a crossing to the timer, so the crossing bounds
+cover it too, and their reasons name it. Such paths reach 1968 endpoints in the ``clk`` domain
+and 50 in the ``reg_clk`` domain, and 1817 and 18 of them are reached by no functional
+crossing. Every one of these endpoints keeps its setup and hold checks against its own clock
+under the scan budget. The functional crossings are those of ``func``. Narrowing the bounds to
+register launches was tried on run r11. It left the reset pins' other-clock copies with a hold
+check that failed by 117 ps, a meaningless check between asynchronous clocks, and bounds of
+their own taken through the pins' loads matched no path for the sign-off, so the bounds stay
+from clock to clock.
+
+The sums over the path exceptions, 382 in ``func`` and 4040 in ``shift``, make up the 4422
+excepted endpoints of the sign-off record.
+
+The layout flow reads ``func`` with ``scan_en`` left free (``SCAN_EN_FREE``) and times it
+against ``clk`` alone. Its paths into the ``reg_clk`` domain, to the ``SE`` pins of 121 flops
+and 12 clock gates, then fall under the bounds from ``clk`` to ``reg_clk``, so they are bounded
+like a crossing and have no hold check in layout. Sign-off holds ``scan_en`` in both modes and
+times none of these pins.
+
+``scripts/exception_report.tcl`` makes the counts on the routed database with extracted
+parasitics, one session for each mode, and writes them to ``runs/exceptions.txt``. It finds the
+endpoints of each exception's own scope. For each of them it times again, alone, every
+startpoint in the fan-in that can launch in that scope, so that every class that reaches the
+endpoint is seen and not only its worst path. A false path is counted through a path delay of
+the same scope that is read in its place. The script fails when an exception covers an
+endpoint, or holds a pin, outside the classes of its reason, and when a covered endpoint cannot
+be traced to a startpoint. The classes of each reason are written into the script, so a reason
+that changes needs a change there as well.
+
+The counts depend on which paths exist and not on their delays, so they are the same at every
+corner. Only the slow corner was run. The script does not follow a constant beyond the first
+gate that it reaches, and does not count the timing arcs that a constant turns off inside a
+cell. It does not show that a covered path is safe. The crossing checks of sign-off and the
+testbench do that.
+
 Resets
 ======
 

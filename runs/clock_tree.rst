@@ -229,3 +229,84 @@ added about 17 ps of insertion. The register-port acknowledge flop is still 34.6
 the ``reg_clk`` mean at the slow corner. The lower early bound did not reach it, so the tree
 stage's estimate must have put it within 20 ps of the mean, and the cause was not read
 further in this run.
+
+Port registers and clock-pin slew, runs r11 and r12
+---------------------------------------------------
+
+The acknowledge flop ``u_reg_bridge.acknowledge_q`` drives ``reg_ack`` through an AND gate
+with ``reg_ports_enabled``. The tree hook counted as port registers only the startpoint of the
+worst path to each output, which is the other input of that gate, so the flop was never a
+port register to the hook and got no delay buffer. It hangs on a ``reg_clk`` leaf net beside
+twelve clock gates, one gate delay ahead of the gated flops that make up most of the mean.
+The clock tree report counts every register in the fan-in of an output. The hook now counts
+port registers the same way (560, as the report finds), and counts each sink once in the
+mean, where a clock gate's pin had counted twice. At the tree stage of r11 the flop then read
++8.1 ps from the mean on the report's estimate, where r10 had read -33.3 ps.
+
+A second change came from the same run. After the late-register raises, repair and
+legalization, the copies of the pixel output gate read 28 to 31 ps ahead of the ``clk`` mean
+on the flow's estimate, though the first pass had found them within 15 ps. A second early
+pass on the legalized tree put a BUFx2 ahead of 22 of them. Routed, the gated ``px_data``
+flops behind those buffers came out late instead, because the gate and its flops lie a gate
+delay apart and the buffer moves both::
+
+   FAIL clock clk port register u_pixel_fifo.px_data[82]$_DFF_P_/CLK at 333.4 ps, +38.2 ps from the mean
+   clock clk port registers 476, worst +39.2 ps from the mean (u_pixel_fifo.px_data[108]$_DFF_P_/CLK)
+
+The timing ECO now gives a delay buffer, and then the clock gates that it drives, a faster
+flavour while any sink below it lies more than 24 ps after the mean (``ECO_CLOCK_LATE_PS``).
+The swaps keep every wire. In r11 it changed 42 clock cells, and the worst ``clk`` port
+register went from +39.2 to +27.6 ps at the slow corner.
+
+The report now runs in both modes at every corner, reads the clock-path transition limit from
+each mode's SDC (80 ps, and 60 ps at the typical corner), and holds every pin of both trees to
+it. In ``shift`` the port window is 100 ps, because every register behind the reset pins is a
+port register there. OpenSTA passes no clock through a clock gate whose SE is held at 1 while
+the gate's arcs carry the condition ``(ENA) + (!ENA * SE)``. In ``shift`` the report first
+found no arrival at 7,019 of the 8,846 sinks, so it reads run-time copies of the libraries without
+that condition, in both modes. With a 40 ps limit on r10 the slew check failed at 78 pins, as
+it should. ``scripts/clock_tree_report.tcl`` on the final database of r12 (``func``, slow)::
+
+   clock clk insertion min 261.3 (u_cavlc.g_staging[4].u_gate.u_icg_1/CLK) max 329.6 (u_core.u_permute/result[81]$_DFF_P_/CLK) mean 295.0 ps, skew 68.4 ps
+   clock clk port registers 476, worst +27.6 ps from the mean (u_pixel_fifo.px_data[108]$_DFF_P_/CLK)
+   clock clk slew worst 57.9 ps (clkbuf_1_0_0_clk/A) over 11307 pins, limit 80 ps
+   clock reg_clk port registers 82, worst +9.5 ps from the mean (u_reg_bridge.reg_rdata[21]$_DFFE_PP_/CLK)
+   PASS clock_tree corner slow
+
+.. list-table:: Clock trees of r12 (``func``; ``shift`` has the same insertion, skew and slew)
+   :header-rows: 1
+
+   * - Corner
+     - clk insertion max (ps)
+     - clk skew (ps)
+     - Worst clk port register (ps)
+     - Worst reg_clk port register (ps)
+     - Worst pin slew, clk / reg_clk (ps)
+     - Slew limit (ps)
+   * - slow
+     - 329.6
+     - 68.4
+     - +27.6
+     - +9.5
+     - 57.9 / 42.6
+     - 80
+   * - typical
+     - 249.8
+     - 52.4
+     - +20.5
+     - +8.1
+     - 51.6 / 35.4
+     - 60
+   * - fast
+     - 204.3
+     - 44.1
+     - +16.8
+     - +7.4
+     - 49.1 / 33.1
+     - 80
+
+In ``shift`` the worst port registers are +27.6 ps (``clk``) and -35.5 ps (``reg_clk``,
+``u_reg_bridge.cross_request_q``) at the slow corner, inside the 100 ps window. Every figure
+meets the specification at every corner in both modes. Against r10 the slow corner's latest
+sink, the same permute result register, is 10.5 ps later (329.6 against 319.1 ps) and the skew
+5.8 ps wider. The cause of that was not read.
