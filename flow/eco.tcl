@@ -110,14 +110,16 @@ if {$::env(ECO_STEP) eq "shift"} {
   lassign [worst_slacks "shift"] setup hold
   set swapped 0
   for {set pass 1} {$pass <= 4 && $hold < $::env(ECO_HOLD_MARGIN)} {incr pass} {
-    set chosen {}
+    set candidates [dict create]
     foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min \
                     -slack_max $::env(ECO_HOLD_MARGIN) -group_path_count 1000 -endpoint_path_count 1] {
-      dict for {inst cell} [path_cells $path 0] {
-        set outputs [get_pins -of_objects $cell -filter "direction == output"]
-        if {[::tcl::mathfunc::min {*}[lmap output $outputs {get_property $output slack_max}]] > $::env(ECO_HOLD_SETUP_RESERVE)} {
-          lappend chosen $inst
-        }
+      set candidates [dict merge $candidates [path_cells $path 0]]
+    }
+    set chosen {}
+    dict for {inst cell} $candidates {
+      set outputs [get_pins -of_objects $cell -filter "direction == output"]
+      if {[::tcl::mathfunc::min {*}[lmap output $outputs {get_property $output slack_max}]] > $::env(ECO_HOLD_SETUP_RESERVE)} {
+        lappend chosen $inst
       }
     }
     set count 0
