@@ -3,168 +3,407 @@ vdp integration notes
 =======================
 
 The vdp block is delivered to the video subsystem as one flat ASAP7 hard
-macro with a single supply pair. It runs from the subsystem's 891 MHz core
-clock and from a 200 MHz register-port clock that is asynchronous to it. Its
-ports, registers and reset behaviour are specified in the interface document.
+macro of 194.67 x 162.54 um with a single supply pair. It runs from the
+subsystem's 891 MHz core clock ``clk`` and from the 200 MHz register-port
+clock ``reg_clk``, which is asynchronous to it. Its ports, registers and
+reset behaviour are specified in the interface document, and its clock
+periods and uncertainties in the specification, section Clocks and modes.
+
+The measured figures below come from one run, which is named in the table
+and in the heading of each column that holds them. Its layout was built at
+the layout commit by ``make signoff``, which also ran the project's own checks
+on it (the clock tree report and the scan shift simulation). The sign-off
+commit records the sign-off command's run on the same database.
+
+===== ============= =============== ===================================================
+Run   Layout commit Sign-off commit Sign-off
+===== ============= =============== ===================================================
+r12   ``d9444cc``   ``d9444cc``     SIGNOFF PASS, 28 checks and the record written,
+                                    ``func`` and ``shift`` at the slow, typical and
+                                    fast corners; the release run SIGNOFF PASS, 29
+===== ============= =============== ===================================================
 
 Hand-off views
 ==============
 
-The repository's Makefile builds every view from a clean checkout and the
-installed tools. No view is committed.
+The views are built from a clean checkout with the installed tools, and none
+of them is committed::
 
-====================== ==========================================================
-View                   Contents
-====================== ==========================================================
-GDS                    layout of the block
-abstract LEF           outline, pins, routing obstructions and the M9 supply pins
-scan-inserted netlist  gate-level Verilog of the final layout, with its chains
-constraints            one SDC for each mode, ``func`` and ``shift``
-pin order              the east-edge order of the pixel pins
-Liberty                timing model of the block at the slow and fast corners
-SPEF                   parasitics extracted from the final layout
-====================== ==========================================================
+    make views FLOW_VARIANT=<variant>
+    make signoff FLOW_VARIANT=<variant>
 
-The constraints name the clocks after their ports (``clk`` and
-``reg_clk``) and create no other clock. The pin order is the deblocking
-filter's, kept as ``flow/pixel_pin_order.txt`` and listed from north to
-south.
+``make views`` runs the flow as far as the GDS wherever its inputs have
+changed and writes the views into ``build/views/<variant>/``. ``make
+signoff`` builds the same views and then signs the layout off.
 
-Clocks
-======
+======================== ========================================================================
+File                     Contents
+======================== ========================================================================
+``vdp.gds``              layout of the final database, with fill
+``vdp.lef``              abstract: outline, signal pins, ``VDD`` and ``VSS`` pins on M9, and an
+                         obstruction of M1 to M9 over the whole outline
+``vdp_slow.lib``,        timing model of the ``func`` mode at the slow, typical and fast corners
+``vdp_typical.lib``,
+``vdp_fast.lib``
+``vdp.v``                scan-inserted gate-level netlist of the final layout, without tap,
+                         filler and decap cells
+``vdp.spef``             parasitics extracted from the final layout
+``func.sdc``,            stand-alone constraints of each mode, written by the flow without the
+``shift.sdc``            sign-off command's helper, with the clocks, case analysis, port budgets
+                         and exceptions of the project's constraints
+``pixel_pin_order.txt``  order of the east-edge pixel pins, a copy of ``flow/pixel_pin_order.txt``
+======================== ========================================================================
 
-``clk`` runs at 891 MHz (1122 ps), six times the 148.5 MHz pixel clock, from
-the subsystem's PLL. ``reg_clk`` runs at 200 MHz and needs no phase relation
-to ``clk``. Both clocks must run whenever either reset pin is low, because the
-resets act through clock edges in both domains. In ``shift`` the tester
-drives both clocks at 100 MHz.
+The hand-off ``shift.sdc`` reads in OpenSTA with the kit's Liberty, which passes no
+clock through a clock gate whose SE is held at 1, so a session built that way reads up to
+9.3 ps less hold at the fast corner than the sign-off does (``runs/views.rst``). In ``func``
+the views agree with the sign-off within 0.3 ps.
+
+The timing models are written by ``write_timing_model`` from the extracted
+layout, with propagated clocks and no source latency. Their constraints leave
+out ``set_driving_cell``, because the model would count the port's driver into
+every arc, so each arc starts or ends at the pin itself. The ``shift`` mode
+has no timing model. The clock names of both SDCs equal the port names, and no
+other clock is created.
+
+Clock balance
+=============
 
 The subsystem balances this block against the other three decoders and the
-deblocking filter and adds no buffering of its own. It balances on the
-block's core insertion delay, the mean clock arrival at the block's registers
-measured from the ``clk`` pin. The limit is 350 ps at every corner, with a
-skew of at most 80 ps including the SRAM clock pins. The measured insertion
-delay and skew at each corner will be recorded in ``runs/`` by the sign-off
-run, and this document gives no figure for them until then.
+deblocking filter without buffering of its own. It balances on the ``clk``
+insertion delay, the mean arrival of the clock at the block's registers
+measured from the ``clk`` pin, with each register taken midway between its
+early and late arrival under the 5% derate. The port budgets are counted from
+this mean, and those of the register port from the mean arrival of
+``reg_clk``, so the subsystem times its side of each interface against a clock
+that reaches its own registers at the same mean.
 
-The port budgets are counted from the mean clock arrival at the registers,
-and every register on a port path arrives within 30 ps of that mean. The
-subsystem can therefore time its side of each interface against the block's
-mean insertion delay:
+The specification caps the latest clock sink at 350 ps and the skew at 80 ps,
+SRAM clock pins included, and keeps every port register within 30 ps of the
+mean in ``func`` (sections Clock tree and Timing budgets). The project's
+clock tree report checks these from the late arrival at every sink, clock-gate
+and SRAM clock pins included, against its own mean of those arrivals. Both
+SDCs limit the transition at every pin of both trees with
+``set_max_transition -clock_path 80 [all_clocks]``, and the clock tree report
+holds the typical corner to 60 ps.
 
-================ =============== ===================
-Interface        Clock           Input and output
-================ =============== ===================
-bitstream        ``clk``         450 ps
-reference fill   ``clk``         560 ps
-pixel output     ``clk``         505 ps
-register port    ``reg_clk``     2.0 ns
-scan             both            30% of the period
-================ =============== ===================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 9 9 9 12 19
 
-The inputs are characterized with a ``BUFx4_ASAP7_75t_L`` driver and the
-outputs with a 10 fF load. ``px_ready`` is not registered at the boundary. It
-drives the load enable of the 128-bit pixel output register, so the
-deblocking filter must deliver it within its 505 ps budget like any other
-input.
+   * - Figure
+     - Limit (ps)
+     - r12 slow (ps)
+     - r12 typical (ps)
+     - r12 fast (ps)
+     - Source
+     - Note (r12)
+   * - ``clk`` insertion delay, mean register arrival
+     - none
+     - 278.6
+     - 210.3
+     - 171.1
+     - sign-off
+     -
+   * - ``clk`` latest sink
+     - 350
+     - 329.6
+     - 249.8
+     - 204.3
+     - clock tree report
+     - ``u_core.u_permute/result[81]`` at every corner, in both modes
+   * - ``clk`` skew over every sink
+     - 80
+     - 68.4
+     - 52.4
+     - 44.1
+     - clock tree report
+     -
+   * - ``clk`` worst port register from the mean
+     - 30
+     - +27.6
+     - +20.5
+     - +16.8
+     - clock tree report
+     - ``u_pixel_fifo.px_data[108]``, behind a buffered copy of the pixel
+       output gate
+   * - ``reg_clk`` latency, mean register arrival
+     - none
+     - 94.7
+     - 70.6
+     - 57.2
+     - sign-off
+     -
+   * - ``reg_clk`` worst port register from the mean
+     - 30
+     - +9.5
+     - +8.1
+     - +7.4
+     - clock tree report
+     - ``u_reg_bridge.reg_rdata[21]``
+   * - clock-pin slew, worst pin of the ``clk`` tree
+     - 80 (60 typical)
+     - 57.9
+     - 51.6
+     - 49.1
+     - clock tree report
+     - ``clkbuf_1_0_0_clk/A``
+   * - clock-pin slew, worst pin of the ``reg_clk`` tree
+     - 80 (60 typical)
+     - 42.6
+     - 35.4
+     - 33.1
+     - clock tree report
+     - ``u_reg_bridge.u_read_data_gate.u_icg_3/CLK``
+
+Port budgets
+============
+
+Every budget is an input or output delay counted from the mean register
+arrival of the port's clock, and it applies to the inputs and outputs of an
+interface alike. The inputs are characterized with a ``BUFx4_ASAP7_75t_L``
+driver and the outputs with a 10 fF load. The budget of each port is listed in
+the interface document, section Ports.
+
+===================== ===================================================== =========== ==========================
+Interface             Ports                                                 Clock       Budget in ``func``
+===================== ===================================================== =========== ==========================
+bitstream             ``bs_valid``, ``bs_data``, ``bs_ready``               ``clk``     450 ps
+reference fill        ``rf_valid``, ``rf_data``, ``rf_ready``               ``clk``     560 ps
+pixel output          ``px_valid``, ``px_data``, ``px_ready``               ``clk``     505 ps
+register port         ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_clk`` 2.0 ns
+                      ``reg_ack``, ``reg_rdata``
+scan chains 0 to 6    ``scan_in[6:0]``, ``scan_out[6:0]``                   ``clk``     337 ps (30% of the period)
+scan chain 7          ``scan_in[7]``, ``scan_out[7]``                       ``reg_clk`` 1.5 ns (30% of the period)
+test control          ``scan_en``, ``scan_mode``                            both        337 ps and 1.5 ns
+===================== ===================================================== =========== ==========================
+
+In ``shift`` every port, the reset pins included, takes 3 ns, 30% of the
+10 ns period. In ``func`` the reset pins carry no input delay. They are
+bounded to 1122 ps into their synchronizers as asynchronous inputs.
+
+``px_ready`` is not registered at the boundary. It drives the load enable of
+the 128-bit pixel output register, so the deblocking filter must deliver it
+within the 505 ps budget like any registered input.
 
 Resets
 ======
 
 ``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the ``reg_clk``
-domain. Both are active low and asynchronous, and each is synchronized inside
-the block by three-stage synchronizers in both domains, so the subsystem
-adds no synchronizer. Each pin must stay low for at least 40 ns, alone or
-together with the other and in either order. The pins carry no input delay
-in ``func`` and are test inputs in ``shift``, where ``scan_mode`` bypasses the
-synchronizers so that the tester controls the reset directly.
-
-A core reset halts the core and empties the FIFOs and the reference ring but
-keeps the instruction memory. The register port goes on accepting requests
-during a core reset and acknowledges them once the core has left reset. A
-register-port reset abandons the transfer in progress and the half-loaded
-instruction pair. The host must drop ``reg_req`` while ``reg_rst_n`` is low.
+domain. Both are active low and asynchronous, and the block synchronizes each
+of them in both domains, so the subsystem adds no synchronizer. Each pin must
+stay low for at least 40 ns, and both clocks must run while either pin is low
+(interface document, section Resets).
 
 Pins
 ====
 
-======== ====================================================================================
-Edge     Pins
-======== ====================================================================================
-north    ``bs_valid``, ``bs_data[31:0]``, ``bs_ready``, ``reg_req``, ``reg_we``,
-         ``reg_addr[11:0]``, ``reg_wdata[31:0]``, ``reg_ack``, ``reg_rdata[31:0]``,
-         ``reg_clk``, ``reg_rst_n``
-west     ``rf_valid``, ``rf_data[127:0]``, ``rf_ready``
-east     ``px_valid``, ``px_data[127:0]``, ``px_ready``, in the deblocking filter's pin order
-south    ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
-======== ====================================================================================
+The pin placer puts west and east pins on M4 or M6 and north and south pins
+on M5 or M7. Positions are the pin centers along the edge, measured from the
+die's lower-left corner in the abstract LEF.
 
-Pins on the west and east edges are placed on M4 and M6, and pins on the
-north and south edges on M5 and M7. The clock pin ``clk`` is at the middle of
-the south edge. Over the block, M1 to M7 carry its signals and M8 and M9 its
-power mesh, so no routing tracks are left for the subsystem across it.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 12 28
+
+   * - Edge
+     - Pins
+     - Layers
+     - r12 position (um)
+   * - north
+     - ``reg_wdata[31:0]``, ``reg_addr[11:0]``, ``reg_req``, ``reg_we``,
+       ``reg_rst_n``, ``reg_ack``, ``reg_clk``, ``reg_rdata[31:0]``
+     - M5, M7
+     - x 48.66 to 83.24
+   * - north
+     - ``bs_data[31:0]``, ``bs_valid``, ``bs_ready``
+     - M7
+     - x 83.34 to 87.57
+   * - west
+     - ``rf_data[127:0]``
+     - M4, M6
+     - y 87.18 to 95.92
+   * - west
+     - ``rf_ready``, ``rf_valid``
+     - M4
+     - y 111.66 and 112.14
+   * - east
+     - ``px_valid``, ``px_ready``, ``px_data[0]`` to ``px_data[127]``, in
+       the pin order
+     - M6
+     - y 68.75 (``px_valid``) to 52.24 (``px_data[127]``)
+   * - south
+     - ``scan_en``
+     - M5
+     - x 5.96
+   * - south
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - M5, M7
+     - x 23.72 to 154.38
+   * - south
+     - ``rst_n``, ``scan_mode``
+     - M5, M7
+     - x 54.73 and 56.98
+   * - south
+     - ``clk``, at the middle of the edge
+     - M5
+     - x 96.40
+   * - supply
+     - ``VDD``, nine straps 1.6 um wide at a pitch of 21.6 um
+     - M9
+     - x 15.08 to 189.48
+   * - supply
+     - ``VSS``, nine straps interleaved with ``VDD``
+     - M9
+     - x 4.28 to 178.68
+
+Over the block M1 to M7 carry its signals and M8 and M9 its power mesh, and
+the abstract LEF obstructs every layer up to M9, so the subsystem routes no
+wire across the block.
+
+The pixel pins follow the deblocking filter's order, which the project keeps
+as ``flow/pixel_pin_order.txt`` and hands over as ``pixel_pin_order.txt``. The
+file lists the 130 east-edge pins from north to south: ``px_valid``,
+``px_ready`` and ``px_data[0]`` to ``px_data[127]``. The pin placement reads
+it and stops with an error if it does not name exactly the ``px_`` ports.
 
 Power
 =====
 
-The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are the
-M9 straps of its main mesh, and the subsystem connects its grid to them. The
-strap width, pitch and offsets are those of the block's power grid script and
-appear in the abstract LEF.
+The supply pins are the M9 straps of the block's main mesh, and the subsystem
+connects its grid to them. The drops of the subsystem's grid and of this block
+add, so the subsystem's drop to these pins must fit in what remains of the
+chip's budget after the block's 3%, which is 18.9 mV at 0.63 V.
 
-Static IR drop inside the block is at most 3% on each rail, 18.9 mV at
-0.63 V, measured from the M9 supply pins. The drops of the subsystem's grid
-and of this block add, so the subsystem's own drop to these pins must fit in
-what remains of the chip's budget after the block's 3%. The block's analysis
-takes 3 mW for each 256x64 macro and 5 mW for each 256x128 or 64x256 macro,
-26 mW for the six, and the standard-cell power from the activity of the
-sustained workload. The measured drop and power will be recorded in
-``runs/``.
+Power and IR drop are read on the testbench's sustained workload
+(``test=workload``). It decodes seven macroblocks, six inter macroblocks at
+the b, h and j positions and at one quarter-sample position, two of them past
+the picture's edges, and one intra 16x16 macroblock. The bitstream and fill
+senders are valid in 90% of cycles and the pixel sink is ready in 85%. The
+activity comes from a simulation of the final netlist without cell delays, so
+glitch power is left out. The IR drop is static, at that power, with each rail
+fed at its nine M9 pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 18 20 30
+
+   * - Figure
+     - Limit
+     - r12
+     - Note (r12)
+   * - static IR drop, ``VDD``
+     - 18.9 mV
+     - 17.7 mV
+     - at ``g_imem[0].u_imem.u_macro``, 2.52% of the typical corner's 0.7 V
+       as the sign-off states it
+   * - static IR drop, ``VSS``
+     - 18.9 mV
+     - 16.3 mV
+     - at ``g_imem[1].u_imem.u_macro``, 2.33% of 0.7 V
+   * - power, ``func``, typical corner
+     -
+     - 50.0 mW
+     -
+   * - power in the six SRAMs
+     -
+     - 41.2 mW
+     - 15.2 mW from their Liberty and 26.0 mW that the sign-off adds at
+       the specification's 3 mW or 5 mW a macro
+   * - power in standard cells
+     -
+     - 8.8 mW
+     - 5.2 mW in the clock network, 1.5 mW in registers, 2.2 mW in logic
+   * - length of the workload
+     -
+     - 70.4 us
+     - 62,747 ``clk`` cycles
 
 Scan
 ====
 
-============== ===== ==========================================================
+============== ===== ===========================================================
 Port           Width Use
-============== ===== ==========================================================
+============== ===== ===========================================================
 ``scan_en``    1     shift enable of every scan flop and test enable of every
-                     clock gate, 0 in function
-``scan_mode``  1     test mode, bypasses the reset synchronizers, 0 in function
+                     clock gate, 0 in ``func``
+``scan_mode``  1     test mode, bypasses the reset synchronizers, 0 in ``func``
 ``scan_in``    8     chain inputs
 ``scan_out``   8     chain outputs
-============== ===== ==========================================================
+============== ===== ===========================================================
 
-There are eight chains. Chains 0 to 6 run on ``clk`` and chain 7 on
-``reg_clk``, and no chain mixes clocks. Every flop is an ASAP7 ``SDFH`` scan
-flop, which has only a QN output, so the data inverts at each flop of a
-chain. The order, length and clock of each chain come with the
-scan-inserted netlist. In ``shift`` both ``scan_en`` and ``scan_mode`` are
-held high and both clocks run at 100 MHz.
+In ``shift`` both ``scan_en`` and ``scan_mode`` are held high and both clocks
+run at 100 MHz. Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``, and no
+chain mixes clocks. Every flop is an ASAP7 ``SDFH`` scan flop, which has a QN
+output only, so the data inverts at each flop and a chain of odd length
+inverts from ``scan_in`` to ``scan_out``. Chains are stitched in placement
+order after the first global placement (specification, section Scan and clock
+gating), so their lengths and order belong to the layout. The order is in the
+netlist, and ``flow/scan_stitch.tcl`` lists it in ``scan_chains.txt`` in the
+run's results folder. The polarity below is what the scan shift simulation of
+the run's final netlist saw at each ``scan_out``.
 
-Estimates and open figures
-==========================
+===== =========== ========= ===================
+Chain Clock       r12 flops r12 at ``scan_out``
+===== =========== ========= ===================
+0     ``clk``     1094      non-inverting
+1     ``clk``     1093      inverting
+2     ``clk``     1094      non-inverting
+3     ``clk``     1093      inverting
+4     ``clk``     1094      non-inverting
+5     ``clk``     1093      inverting
+6     ``clk``     1093      inverting
+7     ``reg_clk`` 121       inverting
+===== =========== ========= ===================
 
-The SRAM macros have typical-corner Liberty only (tt, 0.7 V, 25 C), and the
-constraints derate their timing by 10% at the slow and fast corners. Every
-figure that rests on them is an estimate: the slack of the SRAM paths, the
-arcs of the block's Liberty model that pass through them, and the SRAM
-clock-pin loads on the tree. The macro power figures used for IR drop are
-assumed values, not figures from the macro models.
+Estimates
+=========
 
-The outline, the cell count and the lane count (4 or 8) follow from the
-first synthesis. The measured figures below come from runs that have not
-happened yet. Each will be recorded in ``runs/`` by the run that produces
-it:
+The SRAM macros have typical-corner views only (0.7 V, 25 C), and the
+constraints derate their cell delays by 10% (1.10 late, 0.90 early). Every
+figure that rests on them is an estimate at the slow and fast corners. These
+are the slack of every path that starts or ends at an SRAM pin, the tree's
+delay to the six SRAM clock pins, which are sinks of the ``clk`` tree and
+count in its latest sink and skew, and the SRAM power, which is their typical
+Liberty figure plus the assumed one. The IR drop rests on that power. The
+block's worst setup path starts at an SRAM, as the table shows.
 
-========================================= ==================================
-Figure                                    Limit
-========================================= ==================================
-setup and hold, both modes, SS and FF     met with 5% OCV
-core insertion delay                      at most 350 ps
-core skew, SRAM clock pins included       at most 80 ps
-port registers from the mean arrival      within 30 ps
-static IR drop on each rail               at most 3%
-SLVT share of cells                       at most 35%
-standard-cell count                       about 50,000, ceiling 100,000
-outline and utilization                   1.2:1, 48% starting utilization
-========================================= ==================================
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 10 10 10 32
+
+   * - Sign-off slack
+     - Limit
+     - r12 slow (ps)
+     - r12 typical (ps)
+     - r12 fast (ps)
+     - Worst path (r12)
+   * - setup, ``func``
+     - 0
+     - +9.9
+     - +228.7
+     - +321.9
+     - slow: ``g_imem[0].u_imem.u_macro/rd_out[48]`` to
+       ``u_core.u_permute/operand_a_q[2]``, an estimate
+   * - hold, ``func``
+     - 10, the margin kept for flat timing
+     - +32.9
+     - +22.0
+     - +11.3
+     - fast: ``scan_in[0]`` to the scan input of
+       ``u_ref_fill.g_entry[0].word_q[1]``, the first flop of chain 0
+   * - setup, ``shift``
+     - 0
+     - +3356.0
+     - +3542.7
+     - +3646.9
+     -
+   * - hold, ``shift``
+     - 10
+     - +32.9
+     - +22.0
+     - +11.3
+     - fast: as in ``func``
+
+The paths through the permute unit are given with the stages of the worst one
+in the record Permute paths.

@@ -12,3 +12,5 @@ base-pad-grt,4 lanes with shared low selects,5_1_grt,67673,192.5x160.4,48.0,1.3,
 r9n-route,4 lanes with shared low selects,5_route,67069,192.5x160.4,48.0,8.8,0.0,0,,5.3,,0,0,16112,detailed route clean after seven passes in 43 minutes; ECO of 21 flavour swaps on the extracted database from -7.2 ps setup
 r10-grt,4 lanes with shared low selects,5_1_grt,67124,192.5x160.4,48.0,-0.2,0.0,1,,9.9,,0,,16120,r9n placement; root wire split; early port bound 20 ps; design repair with a 20% slew margin put 155 buffers on 61 nets
 r10-route,4 lanes with shared low selects,5_route,67124,192.5x160.4,48.0,13.8,0.0,0,,5.3,,0,0,16120,detailed route clean after eight passes in 52 minutes; ECO of 1 flavour swap; sign-off setup and hold at SS and FF
+r11-route,4 lanes with shared low selects,5_route,69658,192.5x160.4,48.0,9.9,0.0,0,,11.3,,0,0,16380,fixed outline; port registers by fan-in; hold repaired to 16 ps (4283 buffers); detailed route clean in 33 minutes; second early pass left px_data +39.2 ps late until the ECO sped up 42 clock cells; shift-mode hold pass from the inputs
+r12-route,4 lanes with shared low selects,5_route,69658,192.5x160.4,48.0,9.9,0.0,0,,11.3,,0,0,16380,closing run from synthesis; equal to r11; detailed route clean in 35 minutes; SIGNOFF PASS and every own check passes; release run SIGNOFF PASS

@@ -5,17 +5,17 @@ vdp,bench_lanes_w4_luma_pixels_per_cycle,4
 vdp,bench_lanes_w8_luma_pixels_per_cycle,4
 vdp,bench_luma_pixels_per_cycle,4
 vdp,bench_transform_cycles_per_block,2
-vdp,cell_area_um2,8816.7
+vdp,cell_area_um2,9076.76
 vdp,core_area_um2,30874.8
 vdp,die_area_um2,31641.7
 vdp,excepted_endpoints,4422
 vdp,exceptions,14
-vdp,hold_slack_ns,0.005338
+vdp,hold_slack_ns,0.011306
 vdp,luma_pixels_per_lane_cycle,1
 vdp,max_delays_ns,11.122
 vdp,period_ns,1.122
-vdp,power_mw,49.9038
-vdp,setup_slack_ns,0.013819
+vdp,power_mw,49.9862
+vdp,setup_slack_ns,0.009929
 vdp,synth_cells,61165
 vdp,timed_endpoints,35226
-vdp,wire_length_um,447521
+vdp,wire_length_um,452779

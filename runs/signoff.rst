@@ -1,6 +1,151 @@
 Sign-off
 ========
 
+Closing run r12
+---------------
+
+Run r12 was built from synthesis in a fresh build folder by ``make finish FLOW_VARIANT=r12``
+at commit ``bb56805``. Its timing ECO stopped there with a segmentation fault in the new
+shift-mode pass (a slack read inside the loop over the found paths let the timer free them),
+so the ECO stage and the stages after it ran again at commit ``d9444cc``, the fix. Every stage
+before the ECO kept its inputs, and its databases equal those of run r11, which had been
+built the same way stage by stage. ``make signoff FLOW_VARIANT=r12 SIGNOFF_ARGS=--record`` at
+``d9444cc`` then built the views, ran ``signoff run signoff/vdp.toml`` in both modes
+(``func``, ``shift``) at the slow, typical and fast corners, wrote ``runs/signoff.csv``, and
+ran the project's own checks. It ended::
+
+   SIGNOFF PASS vdp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS signoff
+
+The checks, as that run printed them::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 38 s
+   PASS  structure    6 of 6 items passed, 40 s
+   PASS  placement    4 of 4 items passed, 43 s
+   PASS  design       14 of 14 items passed, 66 s
+   PASS  grid         7 of 7 items passed, 74 s
+   PASS  equiv        6 of 6 items passed, 108 s
+   PASS  bench        14 of 14 items passed, 116 s
+   PASS  coverage     3 of 3 items passed, 122 s
+   PASS  crossings    6 of 6 items passed, 185 s
+   PASS  electrical   13 of 13 items passed, 198 s
+   PASS  parasitics   3 of 3 items passed, 202 s
+   PASS  slack        36 of 36 items passed, 209 s
+   PASS  corners      11 of 11 items passed, 209 s
+   PASS  lvs          7 of 7 items passed, 298 s
+   PASS  macros       15 of 15 items passed, 344 s
+   PASS  constrained  19 of 19 items passed, 462 s
+   PASS  clocks       16 of 16 items passed, 462 s
+   PASS  exceptions   3 of 3 items passed, 463 s
+   PASS  sdc          21 of 21 items passed, 463 s
+   PASS  rtl          6 of 6 items passed, 501 s
+   PASS  power        4 of 4 items passed, 512 s
+   PASS  gatesim      20 of 20 items passed, 623 s
+   PASS  ir           2 of 2 items passed, 658 s
+   PASS  drc          3 of 3 items passed, 660 s
+   PASS  routing      6 of 6 items passed, 682 s
+   PASS  mutants      2 of 2 items passed, 706 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+
+``signoff run signoff/vdp.toml -D variant=r12 --release`` on the same layout then ended
+``SIGNOFF PASS vdp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, the
+record check passing against the file that the first run wrote.
+
+.. list-table:: Main figures of r12, with r10 for comparison
+   :header-rows: 1
+
+   * - Figure
+     - r12
+     - r10
+   * - setup slack, func, SS
+     - +9.9 ps
+     - +13.8 ps
+   * - hold slack, FF, both modes (margin 10 ps)
+     - +11.3 ps
+     - +5.3 ps
+   * - setup slack, shift, SS
+     - +3356 ps
+     - +3385 ps
+   * - worst slew (limit 320 ps)
+     - 294.1 ps
+     - 310.8 ps
+   * - clock latency, clk, SS (sign-off's mean)
+     - 278.6 ps
+     - 274.3 ps
+   * - clock skew (sign-off)
+     - 62.7 ps
+     - 56.1 ps
+   * - port skew (sign-off)
+     - 34.9 ps
+     - 35.4 ps
+   * - power, test=workload, TT
+     - 50.0 mW, 41.2 mW of it in the SRAMs
+     - 49.9 mW
+   * - static IR drop
+     - 2.52% (VDD), 2.33% (VSS)
+     - the same
+   * - cell area and utilization
+     - 9,076.8 um2, 53.1% with the macros
+     - 8,816.7 um2, 52.2%
+   * - placed cells
+     - 65,234
+     - 62,700
+   * - wire
+     - 452,779 um, 734,698 vias
+     - 447,521 um, 722,384 vias
+   * - exceptions
+     - 14, covering 4,422 of 35,226 endpoints
+     - the same
+
+The figures differ from r10's for the reasons below. Hold is 6 ps better and setup 3.9 ps
+worse, because hold was repaired to 16 ps instead of 10 (4,283 hold buffers at the tree stage
+against 1,754), which is where the cell area, the placed cells and the wire grew. The ECO then
+slowed six cells for hold and one for shift-mode hold, and sped up 42 clock cells. r10 took its
+placement from r9n, and r12 rebuilt it from the same synthesis (61,165 cells). The clock latency and skew rose with the second
+early-register pass and its buffers, as ``runs/clock_tree.rst`` gives. The worst setup path is
+the same kind as in r10, from the instruction memory's read data into the permute unit's
+operand register, now ``operand_a_q[2]``, an estimate because the SRAM has a typical view only.
+
+What the checks left out, as their notes say: the DRC deck ran on 68 of the die's 340
+windows, a fifth of the 10 um windows as the sign-off defines the check, and 21,571 markers in
+18 rules that stock blocks break too were not judged. The kit has no LVS deck, so the GDS's
+metal and vias were traced to the cells' pins and no device was extracted. The SRAMs are
+black boxes with their LEF pins and typical timing views only, and their power is the Liberty
+figure plus the specification's assumed 26 mW. The IR drop is static, fed at the nine M9 pin
+shapes of each rail, and the power leaves out glitches. Mutant 111 survives (``tb/README.md``).
+The reset crossing of ``rst_n`` in shift mode is listed with a reason and was not verified.
+
+The project's own checks in the same ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift simulation, final netlist
+     - PASS, all eight chains flush
+   * - four-state reset run
+     - PASS, no unknown control output after reset
+   * - clock tree, func and shift, slow, typical and fast
+     - PASS at all six (``runs/clock_tree.rst``)
+   * - Vt mix
+     - PASS, 15.27% SLVT, 20.61% LVT, 64.11% RVT
+   * - permute paths
+     - PASS, worst +9.9 ps, 11.3% of delay in wire, no overflow (``runs/permute_paths.rst``)
+   * - exceptions
+     - PASS in both modes (``runs/exceptions.txt``)
+   * - views read back (``make read-views``)
+     - PASS (``runs/views.rst``)
+   * - utilization, outline and floorplan
+     - PASS
+
 Run r10
 -------
 

@@ -222,3 +222,55 @@ hold is not checked from the model, which holds one delay table for each output 
 arcs in it. The GDS is copied and not read back. Each OpenSTA session reports 312 drivers
 without parasitics (292 clock-tree load cells, 12 clock-tree delay buffers and 8 tie cells)
 in the flow's own SPEF. Run r11 has not been read.
+
+Hand-off views of run r12
+-------------------------
+
+``make signoff FLOW_VARIANT=r12 SIGNOFF_ARGS=--record`` at commit ``d9444cc`` built the
+views of the closing run with the same recipe and ran ``make read-views`` on them, which
+ended ``PASS read-views``. The constraints that OpenSTA held equal those of the flow's session
+in every mode and corner, once the reference pins are set aside. Worst slack from the views in
+plain OpenSTA (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup
+     - Hold
+     - Sign-off hold of r12
+   * - func slow
+     - 9.93
+     - 32.91
+     - 32.91
+   * - func typical
+     - 228.73
+     - 21.98
+     - 21.99
+   * - func fast
+     - 322.05
+     - 11.57
+     - 11.31
+   * - shift slow
+     - 3384.61
+     - 30.77
+     - 32.91
+   * - shift typical
+     - 3563.79
+     - 14.87
+     - 21.99
+   * - shift fast
+     - 3663.79
+     - 2.06
+     - 11.31
+
+In ``func`` the views agree with the sign-off within 0.3 ps. In ``shift`` they read less
+hold at the typical and fast corners. OpenSTA with the kit's Liberty passes no clock through
+a clock gate whose SE is held at 1, so the helper measures only the ungated registers for the
+mean there, the hand-off ``shift.sdc`` names a reference register near that mean, and the
+register-port inputs read up to 9.3 ps less hold than in the sign-off, which reads the gates'
+arcs without their condition. The ``shift`` figures from the views are therefore not those of
+the sign-off, and the hold margin of 10 ps holds for them at the slow and typical corners but
+not at the fast one (2.06 ps). This is
+left open. The abstract and the three models passed as in r10, with the least input hold
+against the internal margin at 88.2 ps on the reference fill at the slow corner.

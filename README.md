@@ -8,39 +8,46 @@ and the DC Hadamards, a four-lane interpolator (6-tap luma, bilinear chroma) and
 center, a permute unit that every 256-bit operand pair passes through. Eight 128-bit packed
 registers serve them. The block is hardened as one flat ASAP7 macro with six SRAMs at 891 MHz.
 
-![routed vdp](runs/vdp_routed.png)
+<img src="runs/vdp_routed.png" alt="routed vdp" width="600">
 
-The picture is the GDS of run r10 drawn by `make routed-image`, M2 to M7 (M2 blue, M3 red, M4 green, M5 orange, M6
-purple, M7 cyan). The reference buffers and instruction memories stand on the west side, the
-data memory on the south edge west of center, the coefficient buffer on the north edge east of
-center, and the permute fence at the center. The placed picture of run r2 is
-`runs/vdp_placed.png`.
+The picture is the signed-off GDS of run r12, drawn by `make routed-image` on M2 to M7 (M2
+blue, M3 red, M4 green, M5 orange, M6 purple, M7 cyan). The reference buffers and instruction
+memories stand on the west side, the data memory on the south edge west of center, the
+coefficient buffer on the north edge east of center, and the permute fence at the center.
+`runs/vdp_placed.png` (`make layout-image` on the final database of r12) shows the cells by
+unit: permute red, the rest of the core blue, CAVLC green, transform purple, interpolator
+orange, reference fill brown, pixel FIFO pink, register-port bridge cyan, and the fence
+outlined. Gates that synthesis named by number take the unit of most of their neighbours.
 
 ## Targets
 
-Figures come from run r10, built by `make signoff FLOW_VARIANT=r10` at commit `8faf436` from
-the placement of run r9n, whose records are in `runs/` (`runs/signoff.csv` holds the sign-off
-command's figures, written by `signoff run --record`). The SRAMs have typical views only, so
-the paths that touch them are estimates at the slow and fast corners.
+Figures come from the closing run r12, built from synthesis in a fresh build folder and
+signed off by `make signoff FLOW_VARIANT=r12 SIGNOFF_ARGS=--record` at commit `d9444cc`. Its
+stages up to detailed routing ran at `bb56805`, and the ECO and the stages after it again at
+`d9444cc`, after the ECO's shift pass had crashed (`runs/signoff.rst`). `runs/signoff.csv` is
+its record. The SRAMs have typical views only, so the paths that touch them are estimates at
+the slow and fast corners.
 
-| Target | Requirement | Measured (r10) | Status |
+| Target | Requirement | Measured (r12) | Status |
 |---|---|---|---|
-| clk setup, slow corner | met at 1122 ps | +13.8 ps | met |
-| hold, every corner and mode | met | +5.3 ps at the fast corner | met |
-| shift mode setup | met at 10000 ps | +3385 ps | met |
-| clock insertion delay | at most 350 ps | 319.1 ps slow, 241.2 typical, 196.5 fast | met |
-| clock skew, SRAM pins included | at most 80 ps | 62.6 ps slow, 47.9 typical, 40.3 fast | met |
-| clk port registers against the mean | within 30 ps | -28.4 ps slow | met |
-| reg_clk port registers against the mean | within 30 ps | -34.6 ps slow on `u_reg_bridge.acknowledge_q` | open |
-| slew | Liberty's 320 ps | 310.8 ps worst | met |
-| clock-pin slew, typical corner | 60 ps | 48.2 ps | met |
+| clk setup, slow corner | met at 1122 ps | +9.9 ps | met |
+| hold, every corner and mode | at least 10 ps, the integration margin | +11.3 ps at the fast corner in both modes (+32.9 slow, +22.0 typical) | met |
+| shift mode setup | met at 10000 ps | +3356 ps | met |
+| clk insertion delay, mean register arrival | reported for the subsystem | 278.6 ps slow, 210.3 typical, 171.1 fast | reported |
+| latest clk sink | at most 350 ps | 329.6 ps slow, 249.8 typical, 204.3 fast | met |
+| clk skew, SRAM pins included | at most 80 ps | 68.4 ps slow, 52.4 typical, 44.1 fast | met |
+| clk port registers against the mean | within 30 ps | +27.6 ps slow (`u_pixel_fifo.px_data[108]`), +20.5 typical, +16.8 fast | met |
+| reg_clk port registers against the mean | within 30 ps | +9.5 ps slow (`u_reg_bridge.reg_rdata[21]`), +8.1 typical, +7.4 fast | met |
+| clock-pin slew, every pin of both trees | 80 ps, 60 ps at the typical corner | 57.9 ps slow, 51.6 typical, 49.1 fast | met |
+| slew, every net | Liberty's 320 ps | 294.1 ps worst | met |
 | routing | M1 to M7, M8 and M9 power only, clean | no open, short or rule miss, nothing above M7; DRC and LVS pass | met |
-| static IR drop | at most 3% a rail | 2.52% VDD, 2.33% VSS | met |
-| power, workload at TT | reported | 49.9 mW (41.2 mW in the SRAMs' Liberty figures) | reported |
-| SLVT share | at most 35% of cells | 15.78% | met |
-| starting utilization | 48%, 1.2:1, wider than tall | 48.0%, core 192.51 x 160.38 um | met |
-| standard cells | about 50,000, ceiling 100,000 | 61,165 synthesized, 62,700 placed | met |
-| permute unit paths | recorded | worst +22.4 ps, 19.7% of delay in wire, no overflow | `runs/permute_paths.txt` |
+| static IR drop | at most 3% a rail | 2.52% VDD (17.7 mV), 2.33% VSS (16.3 mV) | met |
+| power, workload at TT | reported | 50.0 mW, of which 41.2 mW in the SRAMs (15.2 mW from their Liberty, 26.0 mW assumed) | reported |
+| SLVT share | at most 35% of cells | 15.27% | met |
+| die | 194.67 x 162.54 um, fixed at RTL freeze | 194.67 x 162.54 um, 31,641.7 um2 | met |
+| starting utilization | 48%, 1.2:1, wider than tall | 48.02%, core 192.51 x 160.38 um | met |
+| standard cells | estimate about 50,000, ceiling 100,000 | 61,165 synthesized, 65,234 placed; the estimate is exceeded by 22%, at 4 lanes, the setting nearest it | within the ceiling |
+| permute unit paths | recorded | worst +9.9 ps, 11.3% of delay in wire, no overflow | `runs/permute_paths.rst` |
 | transform rate | at most 2.0 cycles a block | 2.000 | met |
 | luma rate | at least 1.0 pixel a lane a cycle | 4.000 at 4 lanes | met |
 | coverage | 90% of lines and branches | 100% lines, 99.78% branches | met |
@@ -48,28 +55,53 @@ the paths that touch them are estimates at the slow and fast corners.
 
 ## Status
 
-The block is signed off. The block is flat, so there is no hierarchy to time flat. A whole
-sign-off run on the routed layout of r10 ended `SIGNOFF PASS vdp: 29 passed`, in both modes
-(`func`, `shift`) at the slow, typical and fast corners: lock, design, bench, coverage, mutants,
-gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir,
-drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals
-and record. The run and what its checks left out are in `runs/signoff.rst`. The project's
-own checks in `make signoff` passed the scan shift simulation of all eight chains on the final
-netlist, the four-state reset run, the Vt mix, the permute-path record and the utilization
-check, and failed the clock tree report at the slow corner.
+The block is signed off. On the layout of r12 a whole `signoff run signoff/vdp.toml` ended
+`SIGNOFF PASS vdp: 28 passed`, in both modes (`func`, `shift`) at the slow, typical and fast corners. The block
+is flat, so there is no hierarchy to time flat. The project's own checks in the same
+`make signoff` all passed: the scan shift simulation of all eight chains on the final netlist,
+the four-state reset run, the clock tree report in both modes at every corner, the Vt mix,
+the permute-path record, the exception report, the integrator's reading of the views
+(`make read-views`), and the layout check of utilization, outline, macros, pins and chains.
+The run and what its checks left out are in `runs/signoff.rst`.
 
-Open, each in `signoff/pending`:
+Against r10, the last signed-off run before it, r12 was built from synthesis with the outline
+as constants, port registers found by their whole fan-in, a second early-register pass, hold
+repaired to 16 ps, and an ECO that also speeds up the clock cells behind late port registers
+and repairs shift-mode hold from the test inputs. Hold rose from +5.3 to +11.3 ps, the
+reg_clk acknowledge flop from -34.6 ps to inside the window, and the clock-pin slew is now held
+to 80 ps. The price was about 2,500 more hold buffers (4,396 against 1,879), 2.9% more cell area, and a
+latest sink 10.5 ps later at the slow corner.
 
-* the reg_clk acknowledge flop `u_reg_bridge.acknowledge_q` is clocked 34.6 ps ahead of its
-  clock's mean at the slow corner, against the 30 ps window of the clock tree report (the
-  sign-off's own port-skew bar passes)
-* mutant 111 survives, because no port shows it
-* the DRC deck ran on 68 of the die's 340 windows
+Open, in `signoff/pending`:
+
+* mutant 111 survives. The pld stall keeps every reader of the changed operand out of EX, and
+  the only port that the mutant reaches is `px_data` for one cycle inside a core reset, with
+  `px_valid` low, where the interface gives no value (`tb/README.md`, section Mutant 111).
+
+Left out by the checks, and not signed off by them:
+
+* the SRAMs have typical-corner views only, so every path through them is an estimate at the
+  slow and fast corners, and their power is their Liberty figure plus the specification's
+  assumed 26 mW
+* the kit's DRC deck runs on a fifth of the die's 10 um windows (68 of 340), as the sign-off
+  defines the check, and 21,571 markers in 18 rules that stock blocks also break were not
+  judged
+* the kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins, and no
+  device was extracted
+* the IR drop is static, with each rail fed at its nine M9 pins
+* RVT is 64.1% of cells, although the plan names LVT as the main flavour
+* CYCLE is not modelled, and the workload fills 1016 of the 1024 instruction words
+* the reset crossing of `rst_n` in shift mode is listed with a reason, and the crossings check
+  does not verify it
+* in `shift`, an OpenSTA session with the kit's Liberty passes no clock through a clock gate
+  whose SE is held at 1, so the hand-off `shift.sdc` read that way reads hold on the register
+  port inputs below the sign-off's (`runs/views.rst`)
 
 ## RTL freeze
 
-The RTL is frozen as it stands since commit `62e0230`. The outline that the 48% start and the 1.2:1 ratio give
-from the synthesized area is part of the block's limits from now on:
+The RTL is frozen as it stands since commit `62e0230`. The outline was derived once from the
+48% start and the 1.2:1 ratio over the frozen RTL's synthesized area, and the floorplan takes
+it as constants since then:
 
 | | Width (um) | Height (um) | Area (um2) |
 |---|---|---|---|
@@ -77,14 +109,39 @@ from the synthesized area is part of the block's limits from now on:
 | core | 192.51 | 160.38 | 30,874.8 |
 
 After the freeze an RTL change needs a reason from a report, a review finding or a failing
-test. The last change before it was the shared low-half memory selects of the permute unit (the
-sign-off rtl check could not match the three registers that synthesis merged).
+test. None was made.
+
+## Release 1.0
+
+Release 1.0 is the signed-off layout of run r12, built at commit `d9444cc`, with the documents
+and records of tag `v1.0`. `signoff run signoff/vdp.toml -D variant=r12 --release` on that
+layout ended `SIGNOFF PASS vdp: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults`, its record check passing against `runs/signoff.csv`.
+
+The release holds no built file. `make signoff FLOW_VARIANT=NAME` (or `make views`) builds
+the hand-off views into `build/views/NAME/`, and `doc/integration.rst` describes them:
+
+| View | File |
+|---|---|
+| GDS | `vdp.gds` |
+| abstract LEF, M9 supply straps as pins | `vdp.lef` |
+| Liberty at the slow, typical and fast corners | `vdp_slow.lib`, `vdp_typical.lib`, `vdp_fast.lib` |
+| scan-inserted netlist, and its chain list | `vdp.v`, and `scan_chains.txt` in the run's results |
+| parasitics | `vdp.spef` |
+| stand-alone constraints of each mode | `func.sdc`, `shift.sdc` |
+| pixel pin order | `pixel_pin_order.txt` |
+
+What the checks left out is listed under Status: typical-only SRAM views, the DRC deck on a
+fifth of the windows, LVS by tracing the metal to the cells' pins, and static IR drop at the
+M9 pins. `signoff/pending` keeps mutant 111. Run r12 was built from synthesis in a fresh
+build folder of this checkout. A `make signoff` from a fresh clone was not run for the
+release; CI (`make ci`) was run on a fresh clone of the release's flow and passed.
 
 ## Use
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-scripts in
-`$FLOW_HOME` with its ASAP7 platform, OpenROAD, Yosys with read_slang, Verilator, Icarus
-Verilog, KLayout's Python module (`$PYTHON_EXE`) and Python 3.
+`$FLOW_HOME` with its ASAP7 platform, OpenROAD, OpenSTA, Yosys with read_slang, Verilator,
+Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`) and Python 3.
 
 The test command, which `.ci/run` calls:
 
@@ -93,22 +150,23 @@ The test command, which `.ci/run` calls:
 It runs `signoff run signoff/vdp.toml --only lock,design,bench,coverage,mutants`, the flow
 through detailed placement with the project's layout check, and `signoff run --early` on the
 placed database. `make signoff` builds to GDS and the hand-off views, runs the whole sign-off
-in both modes at every corner, and then the project's own checks (scan shift, four-state reset
-run, clock tree at every corner, Vt mix, permute paths, utilization). `FLOW_VARIANT` names the
-build folder, and the sign-off reads the same variant. `SIGNOFF_ARGS=--record` renews
-`runs/signoff.csv`.
+in both modes at every corner, and then the project's own checks: scan shift, four-state reset
+run, clock tree in both modes at every corner, Vt mix, permute paths (`runs/permute_paths.txt`),
+exceptions (`runs/exceptions.txt`), the views read back (`make read-views`), and the layout
+check. `FLOW_VARIANT` names the build folder, and the sign-off reads the same variant.
+`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 
 Other targets: `make model` regenerates `tests/cases/` from the reference model,
 `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` and `views` run the flow
 stages into `build/flow/`, each again only when the content of its inputs changes, and
 `make timing-report`, `make layout-image` and `make routed-image` read a stage's database or
 the GDS. The route stage ends with the timing ECO of `flow/eco.tcl`, which swaps only cells'
-threshold flavours on the extracted routed database.
+threshold flavours on the extracted routed database, so that no wire moves.
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | the self-checking testbench and the SRAM models |
+| `tb/` | the self-checking testbench, its notes and the SRAM models |
 | `model/` | assembler, instruction-set model, H.264 tables and reference functions |
 | `tests/` | generated cases, the four-state reset run and the scan shift run |
 | `constraints/` | `func.sdc` and `shift.sdc` |
