@@ -186,10 +186,18 @@ LIBS_slow := $(call corner_libs,SS)
 LIBS_typical := $(call corner_libs,TT)
 LIBS_fast := $(call corner_libs,FF)
 
+# Release 1.0's layout is signed off first, then the release 1.1 ECO on top of it (eco/eco.mk).
 signoff: finish views
+	$(MAKE) --no-print-directory signoff-checks
+	$(MAKE) --no-print-directory eco-signoff
+
+SIGNOFF_DEFINES ?= -D variant=$(FLOW_VARIANT)
+
+.PHONY: signoff-checks
+signoff-checks:
 	mkdir -p $(SIGNOFF_CHECKS)
 	rm -f $(SIGNOFF_CHECKS)/failed
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) $(SIGNOFF_ARGS) || echo signoff >> $(SIGNOFF_CHECKS)/failed
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DEFINES) $(SIGNOFF_ARGS) || echo signoff >> $(SIGNOFF_CHECKS)/failed
 	tests/scan/run.sh $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt $(SIGNOFF_CHECKS)/scan \
 	  || echo scan >> $(SIGNOFF_CHECKS)/failed
 	tests/xprop/run.sh $(RTL_DIR) $(SIGNOFF_CHECKS)/xprop || echo xprop >> $(SIGNOFF_CHECKS)/failed
@@ -214,6 +222,7 @@ signoff: finish views
 	$(MAKE) --no-print-directory read-views || echo read_views >> $(SIGNOFF_CHECKS)/failed
 	$(MAKE) --no-print-directory check-layout CHECK_ODB=$(RESULTS)/6_final.odb \
 	  || echo utilization >> $(SIGNOFF_CHECKS)/failed
+	$(if $(EXTRA_CHECKS),$(MAKE) --no-print-directory $(EXTRA_CHECKS) || echo $(EXTRA_CHECKS) >> $(SIGNOFF_CHECKS)/failed)
 	if [ -s $(SIGNOFF_CHECKS)/failed ]; then echo "FAIL signoff: $$(tr '\n' ' ' < $(SIGNOFF_CHECKS)/failed)"; exit 1; fi
 	echo "PASS signoff"
 
@@ -254,8 +263,12 @@ routed-image:
 flow-ci: $(RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory check-layout early CHECK_ODB=$<
 
+# Release 1.0's RTL and bench are locked, so mutants and coverage run on the patched copy of
+# release 1.1, the only RTL that can change.
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) --no-print-directory eco-source
+	signoff run signoff/vdp_eco.toml --only design,bench,coverage,mutants
 	$(MAKE) --no-print-directory flow-ci
 
 # bench cases from the reference model
@@ -265,3 +278,4 @@ model:
 
 clean-flow:
 	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(FLOW_WORK)/objects/asap7/vdp/$(FLOW_VARIANT) $(VIEWS)
+include eco/eco.mk

@@ -1,0 +1,141 @@
+# Release 1.1 adds STATUS.SYNTAX as a functional ECO on the routed release 1.0 layout of the
+# same variant. The RTL, bench, model and case changes are patches applied to a copy under
+# build/eco/src; the patched copy is synthesized as the equivalence reference, and the
+# changed registers' fan-in cones are copied from that netlist into the routed database.
+
+BASE_VARIANT ?= $(FLOW_VARIANT)
+ECO_VARIANT := $(BASE_VARIANT)_syntax
+BASE_RESULTS := $(FLOW_WORK)/results/asap7/vdp/$(BASE_VARIANT)
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/vdp/$(ECO_VARIANT)
+ECO_LOGS := $(FLOW_WORK)/logs/asap7/vdp/$(ECO_VARIANT)
+ECO_SRC := build/eco/src
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
+ECO_THREADS := 8
+ECO_PYTHON = openroad -python -exit -no_init -no_splash -threads $(ECO_THREADS)
+
+.PHONY: eco-source eco-synth eco eco-views eco-signoff eco-checks
+
+# patched copy, laid anew on every call; the stages below compare content, not dates
+eco-source:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model tests $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch; done
+	cp eco/design.json $(ECO_SRC)/design.json
+
+eco-synth: eco-source
+	$(MAKE) --no-print-directory synth FLOW_VARIANT=$(ECO_VARIANT) RTL_DIR=$(CURDIR)/$(ECO_SRC)/rtl
+
+# the stage's inputs: its scripts, the base layout's chain of inputs and the patched synthesis
+ECO_INPUTS := eco/eco.mk eco/cone.py eco/functional.py eco/held_route.py eco/splice.py eco/shift_hold.tcl \
+  eco/check.tcl eco/route_setup.tcl scripts/clock_tree_report.tcl
+$(ECO_RESULTS)/eco.inputs: FORCE
+	@mkdir -p $(@D)
+	@{ sha1sum $(ECO_INPUTS); cat $(BASE_RESULTS)/views.inputs $(ECO_RESULTS)/1_synth.inputs; \
+	   echo '$(TOOLS_VERSION)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: inputs changed"; fi
+
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) \
+  NUM_CORES=$(NUM_CORES) RTL_DIR=$(CURDIR)/$(ECO_SRC)/rtl SYNTH_AREA_FILE=$(ECO_RESULTS)/synth_area.mk \
+  DONT_USE_CELLS='$(DONT_USE)'
+ECO_LEFS = $(shell $(ORFS_ECO) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS 2>/dev/null | sed 's/^[^:]*: *//')
+ECO_RCX = $(shell $(ORFS_ECO) print-RCX_RULES 2>/dev/null | sed 's/^[^:]*: *//')
+BASE_VIEWS := $(CURDIR)/build/views/$(BASE_VARIANT)
+
+# The first routing round stops early: a violation that is left after it between a changed
+# net and a held one is cleared by releasing the held net and routing again.
+ECO_FIRST_ITERATIONS := 6
+ECO_ROUNDS := 1 2 3 4
+
+# patch cones, placement, scan and the input hold cells, then the held-net routing, the
+# splice and the stage's own hold and clock tree checks on the routed database
+$(ECO_RESULTS)/5_2_route_drt.odb: $(ECO_RESULTS)/eco.inputs | $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/1_synth.odb \
+  $(BASE_VIEWS)/views.done
+	mkdir -p $(ECO_LOGS)
+	rm -f $(ECO_RESULTS)/eco_released_nets.txt $(ECO_RESULTS)/eco_route_drc.rpt
+	ECO_BASE_SYNTH=$(BASE_RESULTS)/1_synth.odb ECO_PATCHED_SYNTH=$(ECO_RESULTS)/1_synth.odb \
+	  ECO_CONE=$(ECO_RESULTS)/cone.json $(ECO_PYTHON) eco/cone.py 2>&1 | tee $(ECO_LOGS)/eco_1_cone.log
+	ECO_START_ODB=$(BASE_RESULTS)/6_final.odb ECO_CONE=$(ECO_RESULTS)/cone.json \
+	  ECO_CHAINS_IN=$(BASE_RESULTS)/scan_chains.txt ECO_CHAINS_OUT=$(ECO_RESULTS)/scan_chains.txt \
+	  ECO_PLACED_ODB=$(ECO_RESULTS)/eco_placed.odb ECO_PLACED_DEF=$(ECO_RESULTS)/eco_placed.def \
+	  ECO_ROUTE_NETS=$(ECO_RESULTS)/eco_route_nets.txt ECO_CHANGES=$(ECO_RESULTS)/eco_changes.json \
+	  ECO_LIBS_fast="$(LIBS_fast)" ECO_LIBS_slow="$(LIBS_slow)" ECO_SHIFT_SDC=$(BASE_VIEWS)/shift.sdc \
+	  ECO_SPEF=$(BASE_RESULTS)/6_final.spef SHIFT_HOLD_LIST=$(ECO_RESULTS)/shift_hold.txt \
+	  $(ECO_PYTHON) eco/functional.py 2>&1 | tee $(ECO_LOGS)/eco_2_functional.log
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["added"]))' \
+	  $(ECO_RESULTS)/eco_changes.json > $(ECO_RESULTS)/eco_new_cells.txt
+	for round in $(ECO_ROUNDS); do \
+	  status=0; \
+	  ECO_LEFS="$(ECO_LEFS)" ECO_DEF=$(ECO_RESULTS)/eco_placed.def ECO_ROUTE_NETS=$(ECO_RESULTS)/eco_route_nets.txt \
+	    ECO_RELEASED_NETS=$(ECO_RESULTS)/eco_released_nets.txt ECO_ROUTE_DRC=$(ECO_RESULTS)/eco_route_drc.rpt \
+	    ECO_ROUTED_ODB=$(ECO_RESULTS)/eco_held_route.odb ECO_THREADS=$(ECO_THREADS) \
+	    ECO_ROUTE_ITERATIONS=$$(test $$round = 1 && echo $(ECO_FIRST_ITERATIONS) || echo 64) \
+	    ECO_ROUTE_SETUP="$$(cat eco/route_setup.tcl)" \
+	    $(ECO_PYTHON) eco/held_route.py > $(ECO_LOGS)/eco_3_route_$$round.log 2>&1 || status=$$?; \
+	  grep '^held_route\|ERROR' $(ECO_LOGS)/eco_3_route_$$round.log; \
+	  test $$status = 3 || break; \
+	done; test $$status = 0
+	ECO_SPLICE_INTO=$(ECO_RESULTS)/eco_placed.odb ECO_ROUTED_ODB=$(ECO_RESULTS)/eco_held_route.odb \
+	  ECO_ROUTE_NETS="$(ECO_RESULTS)/eco_route_nets.txt $$(ls $(ECO_RESULTS)/eco_released_nets.txt 2>/dev/null)" \
+	  ECO_SPLICED_ODB=$@.new $(ECO_PYTHON) eco/splice.py 2>&1 | tee $(ECO_LOGS)/eco_4_splice.log
+	ECO_CHECK_ODB=$@.new ECO_CHECK_SPEF=$(ECO_RESULTS)/eco_check.spef ECO_CHECK_RCX=$(ECO_RCX) \
+	  ECO_CHECK_LIBS_fast="$(LIBS_fast)" ECO_CHECK_LIBS_slow="$(LIBS_slow)" ECO_CHECK_HOLD_PS=$(ECO_CHECK_HOLD_PS) \
+	  ECO_CHECK_COPIES=$(FLOW_WORK)/objects/asap7/vdp/$(ECO_VARIANT)/check_libs \
+	  openroad -exit -no_init -no_splash -threads $(ECO_THREADS) eco/check.tcl 2>&1 | tee $(ECO_LOGS)/eco_5_check.log
+	for mode in $(CLOCK_MODES); do for corner in $(CHECK_CORNERS); do \
+	  CLOCK_DESIGN=$@.new CLOCK_SPEF=$(ECO_RESULTS)/eco_check.spef CLOCK_SDC=constraints/$$mode.sdc CLOCK_MODE=$$mode \
+	  CLOCK_PORT_WINDOW_PS=$$(test $$mode = func && echo $(PORT_WINDOW_func) || echo $(PORT_WINDOW_shift)) \
+	  CLOCK_CORNERS=$$corner CLOCK_LIBS_slow="$(LIBS_slow)" CLOCK_LIBS_typical="$(LIBS_typical)" \
+	  CLOCK_LIBS_fast="$(LIBS_fast)" CLOCK_SLEW_LIMIT_PS=$$(test $$corner != typical || echo $(SLEW_LIMIT_typical)) \
+	  openroad -exit -no_init -no_splash scripts/clock_tree_report.tcl | tee $(ECO_LOGS)/eco_5_clock_$${mode}_$$corner.log; \
+	done; done
+	cp $(BASE_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	mv $@.new $@
+
+# hold margin of the stage's own check, the specification's integration margin
+ECO_CHECK_HOLD_PS := 10
+
+# the flavour swaps of release 1.0, fill, the final report with extraction, and the GDS
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_2_route_drt.odb
+	$(ORFS_ECO) do-eco
+	$(ORFS_ECO) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_ECO) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS_ECO) do-gds
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+# hand-off views of the ECO layout, made as release 1.0 makes its own
+ECO_VIEWS := $(CURDIR)/build/views/$(ECO_VARIANT)
+
+eco-views: $(ECO_VIEWS)/views.done
+
+$(ECO_VIEWS)/views.done: $(ECO_RESULTS)/6_final.gds $(VIEW_INPUTS)
+	mkdir -p $(ECO_VIEWS) $(ECO_LOGS)
+	rm -rf $(ECO_VIEWS)/flow $(foreach mode,$(VIEW_MODES),$(ECO_VIEWS)/$(mode).sdc)
+	for corner in $(VIEW_CORNERS); do \
+	  $(ORFS_ECO) do-views VIEW_CORNER=$$corner VIEW_DIR=$(ECO_VIEWS); \
+	done
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  $(ORFS_ECO) do-script SCRIPT=$(CURDIR)/flow/views.tcl SCRIPT_LOG=$(ECO_LOGS)/views_$${mode}_$$corner.log \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_DIR=$(ECO_VIEWS) \
+	    VIEW_SDC=$(CURDIR)/constraints/$$mode.sdc; \
+	done; done
+	cp flow/pixel_pin_order.txt $(ECO_VIEWS)/
+	touch $@
+
+# sign-off of the ECO with its own configuration, then the project's own checks on its layout
+eco-signoff: eco-synth
+	$(MAKE) --no-print-directory eco eco-views
+	$(MAKE) --no-print-directory signoff-checks FLOW_VARIANT=$(ECO_VARIANT) RTL_DIR=$(CURDIR)/$(ECO_SRC)/rtl \
+	  SIGNOFF_CONFIG=signoff/vdp_eco.toml SIGNOFF_DEFINES="-D variant=$(BASE_VARIANT) -D eco=$(ECO_VARIANT)" \
+	  PERMUTE_RECORD=runs/eco/permute_paths.txt EXCEPTION_RECORD=runs/eco/exceptions.txt \
+	  EXTRA_CHECKS=eco-extra-checks BASE_VARIANT=$(BASE_VARIANT)
+
+# the ECO's own checks: release 1.0 against the patched RTL, and the input hold of shift mode as an
+# integrator reads the hand-off views
+.PHONY: eco-extra-checks
+eco-extra-checks:
+	eco/equivalence.sh rtl $(ECO_SRC)/rtl build/eco/equivalence
+	ECO_VIEW_DIR=$(CURDIR)/build/views/$(FLOW_VARIANT) ECO_VIEW_LIBS="$(LIBS_fast)" ECO_CHECK_HOLD_PS=$(ECO_CHECK_HOLD_PS) \
+	  sta -no_splash -exit -threads 1 eco/plain_shift_hold.tcl
