@@ -2,6 +2,9 @@
 vdp design review
 =================
 
+Release 1.0
+===========
+
 The plan was reviewed before design work began, by working concrete cases
 through it and recomputing its budgets. Findings R1 to R14 come from that
 review. A second reading of the plan and the requirements, in which nothing
@@ -193,3 +196,180 @@ bench run is named by its plusargs.
      - ``INTERP_LANES`` is restricted to 4 or 8, and the rate is measured
        on legal widths (4, 8 and 16).
      - bench runs ``test=lanes`` and ``test=workload``
+
+Release 1.1
+===========
+
+Release 1.1 adds ``STATUS.SYNTAX`` as a functional ECO on the routed layout of
+release 1.0. Because the change alters the architecture, its plan was
+reviewed before it was built. A first reading of the plan gave E1 to E6,
+which were fixed in the plan. A second review worked concrete cases through
+the corrected plan, the function and the release 1.0 RTL, model and flow,
+and gave R1 to R11, which are numbered apart from the findings above. It ran
+nothing but a count of the code tables in the RTL and the model. Every fix
+is part of the specification, the interface document or the ECO stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - A total_zeros above maxNumCoeff - TotalCoeff was not a syntax
+       error. Release 1.0 places its level on the DC slot of an AC block
+       (TotalCoeff 1, total_zeros 15), and the bit stayed clear.
+     - high
+     - Such a total_zeros sets ``SYNTAX``, judged with the latched type.
+     - bench run ``test=syntax`` (total_zeros above maxNumCoeff -
+       TotalCoeff, one case per block type) and the case table in
+       ``tests/cases`` of the patched copy
+   * - E2
+     - maxNumCoeff was taken from the type latched by the block before, so
+       a legal 16-coefficient luma block after an AC block set the bit.
+     - high
+     - ``ctok`` judges TotalCoeff against the type in its own instruction.
+     - bench run ``test=syntax``: a legal 16-coefficient luma block after
+       an AC block
+   * - E3
+     - The detailed router moves untouched neighbours and clock trunks.
+       Release 1.0 has 1.3 ps of hold above the 10 ps margin and a ``clk``
+       port register at +27.6 ps of its 30 ps window.
+     - high
+     - Every untouched net, clock nets included, is held while the changed
+       nets are routed, and the ECO stage checks hold and the clock tree
+       itself before its database is used.
+     - the ECO stage's held-net routing (``eco/held_route.py``), its hold
+       and clock tree checks (``eco/check.tcl``,
+       ``scripts/clock_tree_report.tcl``) and the ``[frozen]`` figures of
+       ``signoff/vdp_eco.toml``
+   * - E4
+     - A cells-added goal from a by-name difference of two syntheses
+       measures nothing, because gate and net names move between
+       syntheses.
+     - medium
+     - The goal is the fan-in cones of the changed registers in the patched
+       synthesis, dead gates swept, counted before the first ECO run.
+     - the cone count of ``eco/cone.py`` from the patched synthesis
+       against the ``[frozen]`` cells_added (goals in
+       ``signoff/vdp_eco.toml``)
+   * - E5
+     - A new flop behind a CAVLC clock gate is not cleared by ``START``,
+       since those gates are closed while the core is halted.
+     - high
+     - The flop hangs on an ungated ``clk`` leaf.
+     - bench run ``test=syntax`` (set, halt, ``START``, read ``STATUS``)
+       and the sign-off equivalence check against the patched synthesis
+   * - E6
+     - CI ran mutants and coverage only on the base, whose RTL and bench
+       are locked, so the patched RTL, the only RTL that can change, had
+       none.
+     - medium
+     - CI also runs the ECO configuration on the patched copy.
+     - CI: the ECO configuration with design, bench, coverage and mutants
+       on the patched copy
+   * - R1
+     - The result after a syntax error was undefined, and the model stopped
+       on each. A ``ctok`` on 16 zero bits at nC 0 consumes no bits in the
+       RTL, so a later ``cue`` reads the same zeros and no case could
+       decode past an error.
+     - high
+     - The model sets the bit and goes on under a stated guess of the
+       result. Each case realigns on the stream after the corrupt decode,
+       and the generator replays it under four guesses of what the decode
+       consumes and returns, so that no checked output depends on it. The
+       specification keeps the result undefined, and the equivalence check
+       of the two releases' RTL holds the block to release 1.0 there.
+     - bench run ``test=syntax``: every corrupt step decodes a legal block
+       after the error; ``tests/gen_cases.py`` replay; ``eco/equivalence.sh``
+   * - R2
+     - The start database has fillers in every row, so there are no free
+       sites, and the ``[frozen]`` placement check fails on any start cell
+       removed.
+     - high
+     - The fillers and decaps under the new cells are taken out and their
+       gaps refilled, and the ``[frozen]`` except list names them with its
+       reason.
+     - ``eco/functional.py`` and the ``[frozen]`` except list
+   * - R3
+     - Extraction in the session that writes the database drops the
+       router's patch wires, and estimated wires cannot resolve 1.3 ps of
+       hold.
+     - high
+     - The database is written as routed. Extraction runs in a session of
+       its own, and hold and the clock tree are timed on its parasitics.
+     - ``eco/check.tcl``: extraction in a session of its own, the database
+       written as routed
+   * - R4
+     - The 1.0 decoder accepts ``000010`` and ``000111`` in the nC 8 to 16
+       table, so a detector that taps a decoder length of 0 misses them.
+     - medium
+     - The detection terms list the missing codes of each table, as the
+       specification does.
+     - bench run ``test=syntax``, cases ``syntax_tables``, one for each
+       table
+   * - R5
+     - The function contradicted itself on a ``clvl`` past TotalCoeff and a
+       ``crun`` past TotalCoeff - 1 that read a corrupt code.
+     - medium
+     - An element read by any instruction sets the bit. Decoding past the
+       block does not set it by itself.
+     - specification rule only; no bench case reads a corrupt code past
+       the block (listed as open in the README)
+   * - R6
+     - The rule in core cycles cannot be checked at the ports, and the plan
+       allowed a set one or more cycles after EX.
+     - medium
+     - The set stays at the end of EX. The specification and the interface
+       give the host-visible rule: set at least 3 ``clk`` cycles before a
+       later halt can raise ``HALTED``.
+     - bench run ``test=syntax``: ``HALTED`` polled after a corrupt decode
+       that is followed by a halt
+   * - R7
+     - The new hold paths (the capture behind the bridge's read-data clock
+       gate, a scan hop with no logic) and the clock leaf were not in the
+       cells-added goal.
+     - medium
+     - The new flop takes the clock leaf of its scan neighbour and is
+       stitched after it. The two input hold cells have a goal line of
+       their own.
+     - hold in ``eco/check.tcl``, and the goal lines of
+       ``signoff/vdp_eco.toml``
+   * - R8
+     - No check held the patched RTL to release 1.0. A patch that sets bit
+       3 of every register read while ``SYNTAX`` is set passes every other
+       check.
+     - medium
+     - An equivalence check of the release 1.0 RTL against the patched RTL.
+     - ``eco/equivalence.sh``, run in ``make signoff`` for the ECO
+   * - R9
+     - The mutant draw and the line coverage bar seldom reach the new
+       terms. A set that wins over the core-reset clear survives.
+     - medium
+     - A fault entry for the terms that the ports can show, each of which
+       must fail the bench: the ``START`` clear, total_zeros in AC blocks,
+       the type of ``ctok``, the flop's clock, ue(v) and se(v), and the nC 8
+       to 16 codes. A set that wins over the core-reset clear cannot be
+       seen at the ports, because the core reset lasts three cycles and
+       clears the bit on the next edge.
+     - ``[[fault]]`` entries in ``signoff/vdp_eco.toml``, all six caught
+       by the bench
+   * - R10
+     - No case wrote ``START`` while the core runs, so a clear on any
+       ``START`` passed every case.
+     - medium
+     - None in the design, which clears only on a ``START`` that meets a
+       halted core. A bench case was added.
+     - bench run ``test=syntax``: ``START`` while the core runs keeps
+       ``SYNTAX``
+   * - R11
+     - The documents would keep the release 1.0 counts of scan-flop
+       ``SE`` pins and chain lengths, because the exception report fails on
+       classes and not on counts.
+     - low
+     - The exception report and the scan shift are run on the ECO
+       database, and the counts are given for release 1.1.
+     - the ECO's exception report and scan shift run

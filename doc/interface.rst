@@ -152,7 +152,7 @@ Address        Name           Access After ``rst_n`` Contents
 ============== ============== ====== =============== ===========================================================
 0x000 to 0x3FF IMEM           w      kept            instruction *n* at address *n*, written in pairs
 0x400          START          rw     0               write: start address ``[11:0]``, read: last address written
-0x401          STATUS         r      0x1             bit 0 HALTED, bit 1 ERROR, bit 2 BS_END
+0x401          STATUS         r      0x1             bit 0 HALTED, bit 1 ERROR, bit 2 BS_END, bit 3 SYNTAX
 0x402          BS_END         rw     0               bit 0: the host has sent the last bitstream word
 0x404 to 0x407 MBOX0 to MBOX3 r      not reset       fetch request words written by the program
 0x408          MBOX_COUNT     r      0               bits ``[15:0]``: fetch requests posted
@@ -201,6 +201,23 @@ already halted again.
 ``ebreak`` or an instruction that the core does not implement). ``ERROR`` is
 set when the core halts on an instruction that it does not implement. It is
 cleared by a core reset and by a ``START`` that starts the core.
+
+``SYNTAX`` (release 1.1, read as 0 in release 1.0) is set when a CAVLC decode
+meets a code that no legal stream contains. The specification lists these
+codes (CAVLC unit, Syntax errors). The bit does not halt the core. It is set
+in the core domain at the end of the decode's EX cycle and stays set through
+later decodes until a core reset, or until a ``START`` that starts the core,
+at the edge at which ``HALTED`` falls. A ``START`` ignored while the core runs
+and ``reg_rst_n`` alone leave it set. A clear wins over a set at the same
+edge.
+
+A ``STATUS`` read returns ``SYNTAX`` as the core domain holds it when the read
+completes there. Because the port latency is not fixed, the host relies on
+this rule: the bit is set at least 3 ``clk`` cycles before a later halt can
+raise ``HALTED``, so every ``STATUS`` read that shows the ``HALTED`` of a halt
+after the decode also shows ``SYNTAX`` 1. The first ``STATUS`` read
+acknowledged after the acknowledge of a ``START`` that started the core shows
+``SYNTAX`` 0, unless the new program has set it again.
 
 Fetch requests
 ==============
@@ -372,7 +389,7 @@ outcome is as follows.
      - Acknowledged after the core has left reset and the word has been
        written.
    * - ``START`` while the core runs
-     - Acknowledged and ignored.
+     - Acknowledged and ignored. ``SYNTAX`` keeps its value.
    * - Any register-port request during ``rst_n``
      - Completed after the core has left reset, and acknowledged then. A
        read returns the value after the reset, and a write acts on the

@@ -183,6 +183,11 @@ core halts on ``ecall`` or ``ebreak``, and on an instruction that it does not
 implement, which also sets ``STATUS.ERROR``. Instructions ahead of the one that
 halts complete. ``fence`` and ``fence.i`` execute as no-ops.
 
+``STATUS.SYNTAX`` reports a corrupt CAVLC code (CAVLC unit, Syntax errors) and
+does not halt the core. A core reset and a ``START`` that starts the core
+clear ``ERROR`` and ``SYNTAX``. A ``START`` that is ignored because the core
+runs clears neither.
+
 Instruction set
 ===============
 
@@ -280,6 +285,84 @@ empty, missing bits read as zero and the decode goes ahead.
 
 CAVLC results reach a dependent instruction one cycle later than ALU results,
 as load data does.
+
+Syntax errors
+~~~~~~~~~~~~~
+
+A CAVLC decode that meets a code which no legal stream contains sets
+``STATUS.SYNTAX``, bit 3 of the register port's ``STATUS`` (release 1.1). The
+host reads it to conceal a corrupt slice. The bit does not halt the core and
+changes no other result, so the values written, the bits consumed, the decode
+wait and every port are those of release 1.0. A decode is judged in its EX
+cycle on the window front as it reads it, with missing bits read as zero
+after ``BS_END``:
+
+================ ==================================================================
+Instruction      Sets ``SYNTAX`` when
+================ ==================================================================
+``ctok``         the front begins with no code of the table that the instruction's
+                 own t and nC select, or the code gives a TotalCoeff above
+                 maxNumCoeff of that t
+``clvl``         it reads level_prefix (level index at or above TrailingOnes) and
+                 the first 16 bits are zero, which is a level_prefix above 15
+``ctz``          it reads total_zeros and the front begins with no code of the
+                 table for its TotalCoeff, or the code gives a total_zeros above
+                 maxNumCoeff - TotalCoeff
+``crun``         it reads run_before and the front begins with no code of the
+                 table for ``min(zerosLeft, 7)``, or the code gives a run above
+                 zerosLeft
+``cue``, ``cse`` the first 32 bits are zero, which is more than 31 leading zeros
+================ ==================================================================
+
+``ctok`` checks TotalCoeff against the type t in its own instruction and not
+against the type latched from the block before. ``ctz`` and ``crun`` use the
+type and TotalCoeff latched by the last ``ctok``, as their decode does. The
+codes that the tables lack are:
+
+============================== ===============================================
+Table                          Codes that set ``SYNTAX``
+============================== ===============================================
+coeff_token, nC 0 and 1        15 leading zeros
+coeff_token, nC 2 and 3        13 leading zeros
+coeff_token, nC 4 to 7         10 leading zeros
+coeff_token, nC 8 to 16        ``000010`` and ``000111``
+coeff_token, chroma DC         none
+total_zeros, TotalCoeff 1      9 leading zeros
+total_zeros, other tables      none
+run_before, zerosLeft over 6   11 leading zeros
+run_before, zerosLeft 1 to 6   none
+============================== ===============================================
+
+The values over the limits occur only as follows. A TotalCoeff above
+maxNumCoeff is a TotalCoeff 16 code in an AC block (t = 1). A total_zeros above
+maxNumCoeff - TotalCoeff is the last code of a table in an AC block, for
+example TotalCoeff 1 and total_zeros 15, and every ``ctz`` after a TotalCoeff
+of 16 in an AC block, for which no table exists. A run above zerosLeft occurs
+with zerosLeft 7 to 13. A ``ctok`` with t = 2, a ``ctz`` with t = 2 and a
+``crun`` with zerosLeft 1 to 6 therefore never set the bit.
+
+Every element that an instruction reads is judged, including a level_prefix
+read by a ``clvl`` past TotalCoeff and a run_before read by a ``crun`` past
+TotalCoeff - 1. Decoding past the block does not set the bit by itself, and
+neither do more than 16 levels, a ``REF_FREE`` of words never filled or any
+other instruction. Legal streams never set it.
+
+``SYNTAX`` is a register of the ``clk`` domain (``u_cavlc.syntax_error_q``).
+It is set at the clock edge that ends the decode's EX cycle, so a ``STATUS``
+read that takes its data in the core domain in that EX cycle returns
+``SYNTAX`` 0, and one that takes it in any later cycle returns 1 until the
+bit is cleared. The bit is sticky, and later legal decodes leave it set. It is
+cleared by a core reset and at the edge at which a ``START`` write starts the
+core, which is the edge at which ``HALTED`` falls. A ``START`` that is ignored
+because the core runs leaves it set, and so does ``reg_rst_n`` alone. If a
+clear and a set fall on the same edge, the clear wins. Only a core reset can
+meet a set, because a halted core has no decode in EX.
+
+``HALTED`` rises no earlier than the WB cycle of the halting instruction, so
+``SYNTAX`` is set at least 3 ``clk`` cycles before a later halt can raise
+``HALTED``. Every ``STATUS`` read that shows the ``HALTED`` of a halt after the
+decode therefore shows ``SYNTAX`` 1. This is the rule that the host can rely
+on, because the latency of the register port is not fixed.
 
 Transform unit (custom-1)
 -------------------------
@@ -454,10 +537,13 @@ The following cases are settled so that the model and the RTL agree:
   the stored level, which is zero unless one was decoded. ``cu`` with n = 0
   reads nothing and returns 0. BS_BITPOS also counts the zero bits read past
   the end of the stream.
-* An invalid code, a level_prefix over 15, a ue(v) with more than 31 leading
-  zeros, a TotalCoeff over maxNumCoeff, a level placed outside the block, a
-  run over zerosLeft, more than 16 levels and a REF_FREE of words never
-  filled are program errors with an undefined result.
+* A decode that sets ``SYNTAX`` (CAVLC unit, Syntax errors) leaves its result,
+  the bits that it consumes and the block state undefined, and so every later
+  decode until the program has found its place in the stream again. The block
+  behaves there exactly as release 1.0 did, which the equivalence check of the
+  two releases' RTL holds it to, but the bench and the model do not depend on
+  it. More than 16 levels and a REF_FREE of words never filled are program
+  errors with an undefined result.
 * The ``rld`` and ``pld`` immediates are I-type, ``inst[31:20]``, signed.
 * ``perm`` with f of 4 to 7, a SYSTEM instruction other than the exact
   ``ecall`` and ``ebreak`` words, MISC-MEM with funct3 over 1 and a
@@ -980,6 +1066,12 @@ clocks, and no chain ends on the first stage of a synchronizer. Chains are
 stitched after the first global placement, in placement order. A shift
 simulation passes a pattern through every chain.
 
+Release 1.1 adds one scan flop, ``u_cavlc.syntax_error_q`` (the ``SYNTAX``
+bit), to chain 3. It hangs on an ungated ``clk`` leaf, because every clock
+gate of the CAVLC unit is closed while the core is halted and a ``START`` must
+still clear the bit. It is stitched directly after the scan flop whose leaf it
+shares.
+
 Clock gates are ICG cells behind the wrapper ``vdp_clock_gate``, one for each
 packed register, for each unit's pipeline registers and for each SRAM-side
 register group. The test enable of every gate is ``scan_en``, so all gated
@@ -1124,3 +1216,14 @@ Threshold voltages
 
 LVT is the main flavour and is unrestricted. RVT serves power recovery. SLVT
 is at most 35% of cells, counted by the project's own script.
+
+Releases
+========
+
+======= ======================================================================
+Release Change
+======= ======================================================================
+1.0     first release
+1.1     ``STATUS.SYNTAX``, made as a functional ECO on the routed layout of
+        release 1.0, with its pins, outline, placement and clock tree kept
+======= ======================================================================

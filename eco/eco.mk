@@ -45,7 +45,7 @@ BASE_VIEWS := $(CURDIR)/build/views/$(BASE_VARIANT)
 
 # The first routing round stops early: a violation that is left after it between a changed
 # net and a held one is cleared by releasing the held net and routing again.
-ECO_FIRST_ITERATIONS := 6
+ECO_FIRST_ITERATIONS := 20
 ECO_ROUNDS := 1 2 3 4
 
 # patch cones, placement, scan and the input hold cells, then the held-net routing, the
@@ -79,6 +79,10 @@ $(ECO_RESULTS)/5_2_route_drt.odb: $(ECO_RESULTS)/eco.inputs | $(BASE_RESULTS)/6_
 	ECO_SPLICE_INTO=$(ECO_RESULTS)/eco_placed.odb ECO_ROUTED_ODB=$(ECO_RESULTS)/eco_held_route.odb \
 	  ECO_ROUTE_NETS="$(ECO_RESULTS)/eco_route_nets.txt $$(ls $(ECO_RESULTS)/eco_released_nets.txt 2>/dev/null)" \
 	  ECO_SPLICED_ODB=$@.new $(ECO_PYTHON) eco/splice.py 2>&1 | tee $(ECO_LOGS)/eco_4_splice.log
+	python3 -c 'import json, os, sys; changes = json.load(open(sys.argv[1])); \
+	  changes["released"] = open(sys.argv[2]).read().split() if os.path.exists(sys.argv[2]) else []; \
+	  json.dump(changes, open(sys.argv[1], "w"), indent=1)' \
+	  $(ECO_RESULTS)/eco_changes.json $(ECO_RESULTS)/eco_released_nets.txt
 	ECO_CHECK_ODB=$@.new ECO_CHECK_SPEF=$(ECO_RESULTS)/eco_check.spef ECO_CHECK_RCX=$(ECO_RCX) \
 	  ECO_CHECK_LIBS_fast="$(LIBS_fast)" ECO_CHECK_LIBS_slow="$(LIBS_slow)" ECO_CHECK_HOLD_PS=$(ECO_CHECK_HOLD_PS) \
 	  ECO_CHECK_COPIES=$(FLOW_WORK)/objects/asap7/vdp/$(ECO_VARIANT)/check_libs \
@@ -139,3 +143,13 @@ eco-extra-checks:
 	eco/equivalence.sh rtl $(ECO_SRC)/rtl build/eco/equivalence
 	ECO_VIEW_DIR=$(CURDIR)/build/views/$(FLOW_VARIANT) ECO_VIEW_LIBS="$(LIBS_fast)" ECO_CHECK_HOLD_PS=$(ECO_CHECK_HOLD_PS) \
 	  sta -no_splash -exit -threads 1 eco/plain_shift_hold.tcl
+
+# the ECO layout with its new cells and rerouted nets marked
+ECO_IMAGE ?= $(CURDIR)/runs/eco/vdp_eco.png
+
+.PHONY: eco-image
+eco-image:
+	test -f $(ECO_RESULTS)/6_final.odb
+	openroad -python -exit -no_init -no_splash eco/eco_image.py dump $(ECO_RESULTS)/6_final.odb \
+	  $(ECO_RESULTS)/eco_changes.json $(ECO_RESULTS)/eco_image_boxes.txt
+	$(PYTHON_EXE) eco/eco_image.py draw $(ECO_RESULTS)/eco_image_boxes.txt $(ECO_IMAGE)

@@ -1,3 +1,4 @@
+import bisect
 import json
 import os
 import re
@@ -271,10 +272,52 @@ new_insts += hold_cells
 
 # placement: fillers out, every start cell locked, the new cells legalized, fillers back
 # where no new cell stands, and the gaps filled
+# Only fillers and decaps with no M2 wire over them make way. A new cell under a held M2 wire
+# can find its pins blocked, and the router can then clear the violation only by moving the
+# held net.
+row_height = block.getRows()[0].getSite().getHeight()
+m2_spans = {}
+for net in block.getNets():
+    wire = net.getWire()
+    if wire is None or net.isSpecial():
+        continue
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            box = shape.shape
+            if box.isVia() or box.getTechLayer().getName() != "M2":
+                continue
+            for row in range(box.yMin() // row_height, (box.yMax() - 1) // row_height + 1):
+                m2_spans.setdefault(row, []).append((box.xMin(), box.xMax()))
+m2_index = {}
+for row, spans in m2_spans.items():
+    spans.sort()
+    reach = []
+    for low, high in spans:
+        reach.append(max(high, reach[-1]) if reach else high)
+    m2_index[row] = ([low for low, high in spans], reach)
+
+
+def under_m2(box):
+    row = box.yMin() // row_height
+    if row not in m2_index:
+        return False
+    starts, reach = m2_index[row]
+    count = bisect.bisect_left(starts, box.xMax())
+    return count > 0 and reach[count - 1] > box.xMin()
+
+
 fillers = []
+kept_under_wire = 0
 for inst in list(block.getInsts()):
     if inst.getMaster().isFiller():
         box = inst.getBBox()
+        if under_m2(box):
+            kept_under_wire += 1
+            continue
         fillers.append((inst.getName(), inst.getMaster().getName(), inst.getOrient(), inst.getPlacementStatus(),
                         box.xMin(), box.yMin(), box.xMax(), box.yMax()))
         odb.dbInst_destroy(inst)
@@ -358,6 +401,7 @@ for name in rerouted:
         odb.dbWire_destroy(wire)
 design.writeDb(placed_odb)
 odb.write_def(block, placed_def)
+print(f"functional: {kept_under_wire} fillers and decaps under M2 wires kept in place")
 print(f"functional: {len(added)} cells added ({len(registers)} registers, {len(hold_cells)} shift-mode hold cells), "
       f"{len(removed)} removed, "
       f"{len(fillers_removed)} fillers removed and {len(fillers_added)} added, {len(rerouted)} nets to route")
