@@ -26,14 +26,22 @@ eco-source:
 eco-synth: eco-source
 	$(MAKE) --no-print-directory synth FLOW_VARIANT=$(ECO_VARIANT) RTL_DIR=$(CURDIR)/$(ECO_SRC)/rtl
 
-# the stage's inputs: its scripts, the base layout's chain of inputs and the patched synthesis
-ECO_INPUTS := eco/eco.mk eco/cone.py eco/functional.py eco/held_route.py eco/splice.py eco/shift_hold.tcl \
-  eco/check.tcl eco/route_setup.tcl scripts/clock_tree_report.tcl
-$(ECO_RESULTS)/eco.inputs: FORCE
-	@mkdir -p $(@D)
-	@{ sha1sum $(ECO_INPUTS); cat $(BASE_RESULTS)/views.inputs $(ECO_RESULTS)/1_synth.inputs; \
-	   echo '$(TOOLS_VERSION)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: inputs changed"; fi
+# Three sub-stages, each with a content stamp of its scripts and of the stamp before it: the
+# cones, placement, scan and input hold cells; the held-net routing and the splice; the stage's
+# own timing and clock tree checks. A change to a check then reruns the check alone.
+ECO_PLACE_INPUTS := eco/eco.mk eco/cone.py eco/functional.py eco/shift_hold.tcl
+ECO_ROUTE_INPUTS := eco/held_route.py eco/splice.py eco/route_setup.tcl
+ECO_CHECK_INPUTS := eco/check.tcl scripts/clock_tree_report.tcl
+
+define eco_stamp
+$(ECO_RESULTS)/$(1).inputs: $(3) FORCE
+	@mkdir -p $$(@D)
+	@{ sha1sum $(2); cat $(3); echo '$$(TOOLS_VERSION)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+$(eval $(call eco_stamp,eco_place,$(ECO_PLACE_INPUTS),$(BASE_RESULTS)/views.inputs $(ECO_RESULTS)/1_synth.inputs))
+$(eval $(call eco_stamp,eco_route,$(ECO_ROUTE_INPUTS),$(ECO_RESULTS)/eco_place.inputs))
+$(eval $(call eco_stamp,eco_check,$(ECO_CHECK_INPUTS),$(ECO_RESULTS)/eco_route.inputs))
 
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) \
@@ -48,23 +56,26 @@ BASE_VIEWS := $(CURDIR)/build/views/$(BASE_VARIANT)
 ECO_FIRST_ITERATIONS := 20
 ECO_ROUNDS := 1 2 3 4
 
-# patch cones, placement, scan and the input hold cells, then the held-net routing, the
-# splice and the stage's own hold and clock tree checks on the routed database
-$(ECO_RESULTS)/5_2_route_drt.odb: $(ECO_RESULTS)/eco.inputs | $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/1_synth.odb \
-  $(BASE_VIEWS)/views.done
+# patch cones, placement, scan and the input hold cells
+$(ECO_RESULTS)/eco_placed.odb: $(ECO_RESULTS)/eco_place.inputs | $(BASE_RESULTS)/6_final.odb \
+  $(ECO_RESULTS)/1_synth.odb $(BASE_VIEWS)/views.done
 	mkdir -p $(ECO_LOGS)
-	rm -f $(ECO_RESULTS)/eco_released_nets.txt $(ECO_RESULTS)/eco_route_drc.rpt
 	ECO_BASE_SYNTH=$(BASE_RESULTS)/1_synth.odb ECO_PATCHED_SYNTH=$(ECO_RESULTS)/1_synth.odb \
 	  ECO_CONE=$(ECO_RESULTS)/cone.json $(ECO_PYTHON) eco/cone.py 2>&1 | tee $(ECO_LOGS)/eco_1_cone.log
 	ECO_START_ODB=$(BASE_RESULTS)/6_final.odb ECO_CONE=$(ECO_RESULTS)/cone.json \
 	  ECO_CHAINS_IN=$(BASE_RESULTS)/scan_chains.txt ECO_CHAINS_OUT=$(ECO_RESULTS)/scan_chains.txt \
-	  ECO_PLACED_ODB=$(ECO_RESULTS)/eco_placed.odb ECO_PLACED_DEF=$(ECO_RESULTS)/eco_placed.def \
-	  ECO_ROUTE_NETS=$(ECO_RESULTS)/eco_route_nets.txt ECO_CHANGES=$(ECO_RESULTS)/eco_changes.json \
+	  ECO_PLACED_ODB=$@.new ECO_PLACED_DEF=$(ECO_RESULTS)/eco_placed.def \
+	  ECO_ROUTE_NETS=$(ECO_RESULTS)/eco_route_nets.txt ECO_CHANGES=$(ECO_RESULTS)/eco_changes_placed.json \
 	  ECO_LIBS_fast="$(LIBS_fast)" ECO_LIBS_slow="$(LIBS_slow)" ECO_SHIFT_SDC=$(BASE_VIEWS)/shift.sdc \
 	  ECO_SPEF=$(BASE_RESULTS)/6_final.spef SHIFT_HOLD_LIST=$(ECO_RESULTS)/shift_hold.txt \
 	  $(ECO_PYTHON) eco/functional.py 2>&1 | tee $(ECO_LOGS)/eco_2_functional.log
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["added"]))' \
-	  $(ECO_RESULTS)/eco_changes.json > $(ECO_RESULTS)/eco_new_cells.txt
+	  $(ECO_RESULTS)/eco_changes_placed.json > $(ECO_RESULTS)/eco_new_cells.txt
+	mv $@.new $@
+
+# held-net routing of the changed nets, then their wiring spliced into the placed database
+$(ECO_RESULTS)/eco_routed.odb: $(ECO_RESULTS)/eco_route.inputs $(ECO_RESULTS)/eco_placed.odb
+	rm -f $(ECO_RESULTS)/eco_released_nets.txt $(ECO_RESULTS)/eco_route_drc.rpt
 	for round in $(ECO_ROUNDS); do \
 	  status=0; \
 	  ECO_LEFS="$(ECO_LEFS)" ECO_DEF=$(ECO_RESULTS)/eco_placed.def ECO_ROUTE_NETS=$(ECO_RESULTS)/eco_route_nets.txt \
@@ -81,24 +92,33 @@ $(ECO_RESULTS)/5_2_route_drt.odb: $(ECO_RESULTS)/eco.inputs | $(BASE_RESULTS)/6_
 	  ECO_SPLICED_ODB=$@.new $(ECO_PYTHON) eco/splice.py 2>&1 | tee $(ECO_LOGS)/eco_4_splice.log
 	python3 -c 'import json, os, sys; changes = json.load(open(sys.argv[1])); \
 	  changes["released"] = open(sys.argv[2]).read().split() if os.path.exists(sys.argv[2]) else []; \
-	  json.dump(changes, open(sys.argv[1], "w"), indent=1)' \
-	  $(ECO_RESULTS)/eco_changes.json $(ECO_RESULTS)/eco_released_nets.txt
-	ECO_CHECK_ODB=$@.new ECO_CHECK_SPEF=$(ECO_RESULTS)/eco_check.spef ECO_CHECK_RCX=$(ECO_RCX) \
+	  json.dump(changes, open(sys.argv[3], "w"), indent=1)' \
+	  $(ECO_RESULTS)/eco_changes_placed.json $(ECO_RESULTS)/eco_released_nets.txt $(ECO_RESULTS)/eco_changes.json
+	mv $@.new $@
+
+# the stage's own hold and setup check against the start database, and the clock tree report
+$(ECO_RESULTS)/5_2_route_drt.odb: $(ECO_RESULTS)/eco_check.inputs $(ECO_RESULTS)/eco_routed.odb
+	ECO_CHECK_ODB=$(ECO_RESULTS)/eco_routed.odb ECO_CHECK_BASE_ODB=$(BASE_RESULTS)/6_final.odb \
+	  ECO_CHECK_DIR=$(FLOW_WORK)/objects/asap7/vdp/$(ECO_VARIANT)/check ECO_CHECK_RCX=$(ECO_RCX) \
 	  ECO_CHECK_LIBS_fast="$(LIBS_fast)" ECO_CHECK_LIBS_slow="$(LIBS_slow)" ECO_CHECK_HOLD_PS=$(ECO_CHECK_HOLD_PS) \
-	  ECO_CHECK_COPIES=$(FLOW_WORK)/objects/asap7/vdp/$(ECO_VARIANT)/check_libs \
+	  ECO_CHECK_TOLERANCE_PS=$(ECO_CHECK_TOLERANCE_PS) ECO_CHECK_NEW_CELLS=$(ECO_RESULTS)/eco_new_cells.txt \
 	  openroad -exit -no_init -no_splash -threads $(ECO_THREADS) eco/check.tcl 2>&1 | tee $(ECO_LOGS)/eco_5_check.log
 	for mode in $(CLOCK_MODES); do for corner in $(CHECK_CORNERS); do \
-	  CLOCK_DESIGN=$@.new CLOCK_SPEF=$(ECO_RESULTS)/eco_check.spef CLOCK_SDC=constraints/$$mode.sdc CLOCK_MODE=$$mode \
+	  CLOCK_DESIGN=$(ECO_RESULTS)/eco_routed.odb \
+	  CLOCK_SPEF=$(FLOW_WORK)/objects/asap7/vdp/$(ECO_VARIANT)/check/eco.spef \
+	  CLOCK_SDC=constraints/$$mode.sdc CLOCK_MODE=$$mode \
 	  CLOCK_PORT_WINDOW_PS=$$(test $$mode = func && echo $(PORT_WINDOW_func) || echo $(PORT_WINDOW_shift)) \
 	  CLOCK_CORNERS=$$corner CLOCK_LIBS_slow="$(LIBS_slow)" CLOCK_LIBS_typical="$(LIBS_typical)" \
 	  CLOCK_LIBS_fast="$(LIBS_fast)" CLOCK_SLEW_LIMIT_PS=$$(test $$corner != typical || echo $(SLEW_LIMIT_typical)) \
 	  openroad -exit -no_init -no_splash scripts/clock_tree_report.tcl | tee $(ECO_LOGS)/eco_5_clock_$${mode}_$$corner.log; \
 	done; done
 	cp $(BASE_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
-	mv $@.new $@
+	cp $(ECO_RESULTS)/eco_routed.odb $@
 
 # hold margin of the stage's own check, the specification's integration margin
 ECO_CHECK_HOLD_PS := 10
+# what an untouched endpoint under the margin may lose to the coupling of the new wires
+ECO_CHECK_TOLERANCE_PS := 0.5
 
 # the flavour swaps of release 1.0, fill, the final report with extraction, and the GDS
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_2_route_drt.odb

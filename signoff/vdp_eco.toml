@@ -89,6 +89,13 @@ max = 2
 figure = "cells_moved"
 max = 0
 
+# nets whose pins change: the cones' own nets, the start nets that the cones read and the changed
+# read-data input, the nets of the swept gates, the scan stitch and the hold cells' nets; every
+# other net, the clock nets included, is held while these are routed
+[[goal]]
+figure = "nets_rerouted"
+max = 535
+
 # faults in the new logic, each planted in the patched copy and caught by the bench
 [[fault]]
 patch = "eco/faults/start_clear.patch"

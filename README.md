@@ -151,14 +151,19 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs `signoff run signoff/vdp.toml --only lock,design,bench,coverage,mutants`, the flow
-through detailed placement with the project's layout check, and `signoff run --early` on the
-placed database. `make signoff` builds to GDS and the hand-off views, runs the whole sign-off
-in both modes at every corner, and then the project's own checks: scan shift, four-state reset
-run, clock tree in both modes at every corner, Vt mix, permute paths (`runs/permute_paths.txt`),
-exceptions (`runs/exceptions.txt`), the views read back (`make read-views`), and the layout
-check. `FLOW_VARIANT` names the build folder, and the sign-off reads the same variant.
-`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
+It runs `signoff run signoff/vdp.toml --only lock,design,bench` on release 1.0, lays the
+patched copy of release 1.1 into `build/eco/src/` (`make eco-source`), runs
+`signoff run signoff/vdp_eco.toml --only design,bench,coverage,mutants` on that copy, and
+then the flow through detailed placement with the project's layout check and
+`signoff run --early` on the placed database. `make signoff` builds release 1.0 to GDS and
+its hand-off views, runs the whole sign-off with `signoff/vdp.toml` in both modes at every
+corner, and then the project's own checks: scan shift, four-state reset run, clock tree in
+both modes at every corner, Vt mix, permute paths (`runs/permute_paths.txt`), exceptions
+(`runs/exceptions.txt`), the views read back (`make read-views`), and the layout check. It
+then builds release 1.1 (`make eco-signoff`, below) and signs it off the same way with
+`signoff/vdp_eco.toml`, whose records go to `runs/eco/`. `FLOW_VARIANT` names the build
+folder of release 1.0, `FLOW_VARIANT_syntax` that of release 1.1, and the sign-off reads the
+same variants. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 
 Other targets: `make model` regenerates `tests/cases/` from the reference model,
 `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` and `views` run the flow
@@ -176,6 +181,7 @@ threshold flavours on the extracted routed database, so that no wire moves.
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | flow settings and hooks, the pixel pin order |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `signoff/` | sign-off configurations of both releases, locked limits, open items |
+| `eco/` | release 1.1: RTL and bench patches, the ECO scripts, its equivalence check and faults |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and run records |
