@@ -156,13 +156,17 @@ eco-signoff: eco-synth
 	  PERMUTE_RECORD=runs/eco/permute_paths.txt EXCEPTION_RECORD=runs/eco/exceptions.txt \
 	  EXTRA_CHECKS=eco-extra-checks BASE_VARIANT=$(BASE_VARIANT)
 
-# the ECO's own checks: release 1.0 against the patched RTL, and the input hold of shift mode as an
-# integrator reads the hand-off views
+# the ECO's own checks: release 1.0 against the patched RTL, and the hold of shift mode as an
+# integrator reads the hand-off views, first with the kit's Liberty and then matched to the sign-off
 .PHONY: eco-extra-checks
 eco-extra-checks:
 	eco/equivalence.sh rtl $(ECO_SRC)/rtl build/eco/equivalence
 	ECO_VIEW_DIR=$(CURDIR)/build/views/$(FLOW_VARIANT) ECO_VIEW_LIBS="$(LIBS_fast)" ECO_CHECK_HOLD_PS=$(ECO_CHECK_HOLD_PS) \
 	  sta -no_splash -exit -threads 1 eco/plain_shift_hold.tcl
+	ECO_VIEW_DIR=$(CURDIR)/build/views/$(FLOW_VARIANT) ECO_VIEW_LIBS="$(LIBS_fast)" ECO_CHECK_HOLD_PS=$(ECO_CHECK_HOLD_PS) \
+	  ECO_SIGNOFF_SDC=$(CURDIR)/build/signoff/vdp_eco/timing/shift/FF/effective.sdc \
+	  ECO_MATCHED_DIR=$(CURDIR)/build/checks/$(FLOW_VARIANT)/matched_shift \
+	  sta -no_splash -exit -threads 1 eco/matched_shift_hold.tcl
 
 # the ECO layout with its new cells and rerouted nets marked
 ECO_IMAGE ?= $(CURDIR)/runs/eco/vdp_eco.png
