@@ -1,17 +1,17 @@
 # Timing of the routed ECO inside its stage, before the flavour swaps, read against the start
-# database in the same reading: worst hold at the fast corner in both modes and worst setup at
-# the slow corner in func. Each design is extracted in a session of its own, and each mode and
-# corner is a session of its own. Shift mode reads Liberty copies without the clock gate's SE
+# database in the same reading: worst hold at the fast corner in both modes, which fails the
+# stage, and worst setup at the slow corner in func, which is reported for the swap stage. Each
+# design is extracted in a session of its own, and each mode and corner is a session of its own. Shift mode reads Liberty copies without the clock gate's SE
 # condition, as the sign-off times it.
 #
 # The port budgets hang on a reference register that the constraints choose in each session.
 # A single-corner session chooses another one than the sign-off, whose sessions hold several
 # corners, so an absolute figure here differs from the sign-off's on the port paths (release 1.0
-# reads 9.35 ps of hold here on scan_in[0] where the sign-off reads 11.31 ps). The start
+# reads 9.38 ps of hold here on scan_in[0] where the sign-off reads 11.31 ps). The start
 # database is therefore read first, its reference registers are then given to the ECO's session,
-# and the check fails when an endpoint of the ECO is under the limit and worse than in the start
-# database by more than ECO_CHECK_TOLERANCE_PS, or under the limit where the start database was
-# not. The sign-off reads the absolute figures afterwards.
+# and the check fails when a hold endpoint of the ECO is under the limit and worse than in the
+# start database by more than ECO_CHECK_TOLERANCE_PS, or under the limit where the start database
+# was not. The sign-off reads the absolute figures afterwards.
 proc fail {message} {
   puts "FAIL eco_check: $message"
   exit 1
@@ -88,8 +88,12 @@ if {![info exists ::env(ECO_CHECK_RUN)]} {
         incr worse
       }
     }
-    if {$worse} {
+    # Hold is judged here, since no later stage adds hold. Setup is reported only: the flavour
+    # swap stage that follows repairs it, and the sign-off judges it after that stage.
+    if {$worse && $check eq "min"} {
       lappend failed "$mode/$corner/[figure $check] ($worse endpoints under $limit ps and worse than before)"
+    } elseif {$worse} {
+      puts "eco_check: $mode $corner [figure $check]: $worse endpoints under $limit ps and worse than before, left to the flavour swap stage"
     }
   }
   if {[llength $failed]} {
@@ -154,7 +158,9 @@ if {[info exists ::env(ECO_CHECK_REFS)]} {
     if {[string first $call $text] < 0} {
       fail "$sdc has no $call"
     }
-    set text [string map [list $call "\[list -clock $clock -reference_pin \[get_pins {[dict get $given $clock]}\]\]"] $text]
+    # the name as a pattern, with its brackets escaped
+    set pattern [string map {\[ \\[ \] \\]} [dict get $given $clock]]
+    set text [string map [list $call "\[list -clock $clock -reference_pin \[get_pins {$pattern}\]\]"] $text]
   }
   set sdc $dir/${design}_$tag.sdc
   set handle [open $sdc w]
@@ -207,7 +213,8 @@ if {$design eq "eco"} {
   close $handle
   set pins {}
   foreach name $names {
-    set inst [get_cells -quiet $name]
+    # the database's name, or a plain one whose brackets are then escaped
+    set inst [get_cells -quiet [string map {\\[ \\[ \\] \\] \[ \\[ \] \\]} $name]]
     if {![llength $inst]} {
       fail "new cell $name is not in the database"
     }
