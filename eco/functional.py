@@ -67,9 +67,11 @@ for key, info in sorted(cone["nets"].items()):
             inst.findITerm(info["pin"]).connect(net)
     elif info["kind"] == "port":
         net = block.findBTerm(info["port"]).getNet()
-        # past the input buffer, whose output carries the port inside the block
+        # past the input buffer, whose output carries the port inside the block; the flow's
+        # input buffers are BUF or, after hold repair, HB cells, and the sign-off fails a port
+        # that meets logic with no buffer between
         loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
-        if len(loads) == 1 and loads[0].getInst().getMaster().getName().startswith("BUF"):
+        if len(loads) == 1 and loads[0].getInst().getMaster().getName().startswith(("BUF", "HB")):
             outputs = [iterm for iterm in loads[0].getInst().getITerms() if iterm.isOutputSignal()]
             net = outputs[0].getNet()
     else:

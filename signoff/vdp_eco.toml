@@ -45,10 +45,10 @@ sdc = ["constraints/shift.sdc"]
 [frozen]
 start = "build/flow/results/asap7/vdp/$variant/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_cavlc.syntax_error$_SDFFE_PP0P_", "FILLER*", "DECAP*", "ECO_SYNTAX_FILLER_*",
+except = ["u_cavlc.syntax_error$_SDFFE_PP0P_",
   "_092498_", "_092499_", "_092500_", "_092501_", "_092502_", "_092503_", "_092504_", "_092505_",
   "_092506_", "_092507_", "_092508_"]
-reason = "the new SYNTAX flop joins an ungated clk leaf of the tree as a sink; the fillers and decaps under the new cells are taken out and the rest of their sites filled again; _092498_ to _092508_ are the eleven release 1.0 gates of the old STATUS bit 3 read-data input, which drive nothing once the patched cone feeds that input, and are swept"
+reason = "the new SYNTAX flop joins an ungated clk leaf of the tree as a sink; _092498_ to _092508_ are the eleven release 1.0 gates of the old STATUS bit 3 read-data input, which drive nothing once the patched cone feeds that input, and are swept"
 
 # resets
 [[crossing]]
