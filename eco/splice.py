@@ -43,8 +43,31 @@ def block_via(via):
     return copy
 
 
+def rect_deltas(wire, index):
+    return [wire.getData(index + offset) for offset in range(4)]
+
+
+# every segment and via, and every patch at its point, which the path iterator leaves out
 def shapes(wire):
     found = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer_name = None
+    point = None
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                      odb.dbWireDecoder.VWIRE):
+            layer_name = decoder.getLayer().getName()
+        elif opcode == odb.dbWireDecoder.POINT:
+            point = decoder.getPoint()[:2]
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            point = decoder.getPoint_ext()[:2]
+        elif opcode == odb.dbWireDecoder.RECT:
+            x1, y1, x2, y2 = rect_deltas(wire, decoder.getJunctionId())
+            found.append(("patch", layer_name, point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2))
     paths = odb.dbWirePathItr()
     paths.begin(wire)
     path = odb.dbWirePath()
@@ -125,12 +148,10 @@ for name in names:
         elif opcode == D.VIA:
             junctions[decoder.getJunctionId()] = encoder.addVia(block_via(decoder.getVia()))
         elif opcode == D.RECT:
-            # Python gets no deltas from the decoder: take the patch's box, relative to the last point
-            box = odb.dbShape()
-            source_net.getWire().getShape(decoder.getJunctionId(), box)
-            x, y = last
-            junctions[decoder.getJunctionId()] = encoder.addRect(box.xMin() - x, box.yMin() - y,
-                                                                 box.xMax() - x, box.yMax() - y)
+            # Python gets no deltas from the decoder's getRect; they are the RECT opcode's datum
+            # and the three operands after it
+            junctions[decoder.getJunctionId()] = encoder.addRect(*rect_deltas(source_net.getWire(),
+                                                                              decoder.getJunctionId()))
         elif opcode == D.ITERM:
             source = decoder.getITerm()
             encoder.addITerm(target.findInst(source.getInst().getName()).findITerm(source.getMTerm().getName()))
