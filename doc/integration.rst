@@ -54,10 +54,30 @@ File                     Contents
 ``pixel_pin_order.txt``  order of the east-edge pixel pins, a copy of ``flow/pixel_pin_order.txt``
 ======================== ========================================================================
 
-The hand-off ``shift.sdc`` reads in OpenSTA with the kit's Liberty, which passes no
-clock through a clock gate whose SE is held at 1, so a session built that way reads up to
-9.3 ps less hold at the fast corner than the sign-off does (``runs/views.rst``). In ``func``
-the views agree with the sign-off within 0.3 ps.
+The hand-off ``shift.sdc`` read in OpenSTA with the kit's Liberty gives less hold at the
+fast corner than the sign-off reads, for two reasons. OpenSTA passes no clock through a
+clock gate whose ``SE`` is held at 1, because the kit's ICG timing arcs carry the condition
+``when : "(ENA) + (!ENA * SE)"``. And each port budget refers to one register's clock pin,
+which ``flow/views.tcl`` chooses in its own session, where the gated registers have no
+clock, so its choice differs from the sign-off's. On the views of release 1.0 (run ``rel``)
+that reading gives +2.06 ps from ``reg_rst_n`` to ``u_reg_reset_to_core.stage1_q`` and
++3.46 ps from ``rf_valid`` to ``u_ref_fill.valid_q``, below the 10 ps margin, where the
+sign-off reads +11.31 ps. In ``func`` the views agree with the sign-off within 0.3 ps.
+
+The reading of ``shift`` that matches the sign-off takes two steps, which
+``eco/matched_shift_hold.tcl`` makes:
+
+1. Liberty copies of the corner's files with the ICG condition
+   ``when : "(ENA) + (!ENA * SE)";`` deleted, so that the clock passes every gate in
+   ``shift``;
+2. ``shift.sdc`` with each ``-reference_pin`` replaced by the sign-off's: in release 1.0,
+   ``u_xform.final_prediction_q[94]$_DFF_P_/CLK`` for ``clk`` and
+   ``u_reg_bridge.reg_rdata[6]$_DFFE_PP_/CLK`` for ``reg_clk``.
+
+Read so, the release 1.0 views give +11.31 ps at the fast corner, the sign-off's figure.
+With the copies but the hand-off's reference registers they still give +2.06 ps, so the
+reference register is the cause of most of the difference. Release 1.1 closes the two paths
+in the layout as well (section Release 1.1).
 
 The timing models are written by ``write_timing_model`` from the extracted
 layout, with propagated clocks and no source latency. Their constraints leave
@@ -407,3 +427,48 @@ block's worst setup path starts at an SRAM, as the table shows.
 
 The paths through the permute unit are given with the stages of the worst one
 in the record Permute paths.
+
+Release 1.1
+===========
+
+Release 1.1 adds ``STATUS.SYNTAX``, bit 3 of ``STATUS`` at register address
+0x401 (interface document, section Registers). It is made as a functional ECO
+on the routed layout of release 1.0, so the outline, the pins and their order,
+the placement of every release 1.0 cell and the clock tree stay as they are.
+For the subsystem it changes:
+
+* the register map: ``STATUS`` bit 3, which release 1.0 reads as 0;
+* the views, rebuilt from the ECO database by ``make eco-views`` (or ``make
+  signoff``) into ``build/views/<variant>_syntax/``, with the same files as
+  release 1.0;
+* scan chain 3, which gains the flop ``u_cavlc.syntax_error_q`` after
+  ``u_core.mbox[3]``: 1094 flops, so the chain no longer inverts from
+  ``scan_in[3]`` to ``scan_out[3]``; the other chains are unchanged;
+* two hold cells at the inputs behind ``reg_rst_n`` and ``rf_valid``, which
+  close the two paths that the kit's Liberty and the hand-off ``shift.sdc``
+  read under the margin.
+
+Status: release 1.1 is not signed off yet. Its first ECO layout (variant
+``rel_syntax``, built from the release 1.0 layout of run ``rel``) failed three
+sign-off items, each traced to the ECO scripts and fixed in them
+(``runs/eco/syntax.rst``), and the layout is being built again. Its figures
+below are from that first layout and hold for it only.
+
+.. list-table:: Shift-mode hold at the fast corner from the hand-off views (ps)
+   :header-rows: 1
+
+   * - Reading
+     - Release 1.0 (run ``rel``)
+     - First ECO layout (``rel_syntax``)
+   * - kit Liberty, hand-off ``shift.sdc`` (``eco/plain_shift_hold.tcl``)
+     - +2.06, ``reg_rst_n`` to ``u_reg_reset_to_core.stage1_q``
+     - +12.38, ``u_ref_fill.pointer_q[6]`` to ``g_ref[1]`` ``addr_in[5]``
+   * - matched to the sign-off (``eco/matched_shift_hold.tcl``)
+     - +11.31, ``scan_in[0]`` to ``u_ref_fill.g_entry[0].word_q[1]``
+     - +11.57, ``u_ref_fill.g_entry[1].word_q[88]`` to ``g_ref[1]``
+       ``wd_in[88]``
+
+The sign-off's reference registers of the first ECO layout in ``shift`` are
+``u_xform.g_column[2].lower[3]$_DFF_P_/CLK`` for ``clk`` and
+``u_reg_bridge.reg_rdata[8]$_DFFE_PP_/CLK`` for ``reg_clk``; a rebuilt layout
+gives its own, in the sign-off's ``timing/shift/FF/effective.sdc``.

@@ -14,3 +14,5 @@ r10-grt,4 lanes with shared low selects,5_1_grt,67124,192.5x160.4,48.0,-0.2,0.0,
 r10-route,4 lanes with shared low selects,5_route,67124,192.5x160.4,48.0,13.8,0.0,0,,5.3,,0,0,16120,detailed route clean after eight passes in 52 minutes; ECO of 1 flavour swap; sign-off setup and hold at SS and FF
 r11-route,4 lanes with shared low selects,5_route,69658,192.5x160.4,48.0,9.9,0.0,0,,11.3,,0,0,16380,fixed outline; port registers by fan-in; hold repaired to 16 ps (4283 buffers); detailed route clean in 33 minutes; second early pass left px_data +39.2 ps late until the ECO sped up 42 clock cells; shift-mode hold pass from the inputs
 r12-route,4 lanes with shared low selects,5_route,69658,192.5x160.4,48.0,9.9,0.0,0,,11.3,,0,0,16380,closing run from synthesis; equal to r11; detailed route clean in 35 minutes; SIGNOFF PASS and every own check passes; release run SIGNOFF PASS
+rel,4 lanes with shared low selects,6_final,65234,192.5x160.4,48.0,9.9,0.0,0,,11.3,,0,0,16380,release 1.0 rebuilt from synthesis in a fresh clone of 0f5391e with an empty build folder; SIGNOFF PASS vdp 28 and every own check passing; figures equal to r12
+rel_syntax-1,release 1.1 patch (STATUS.SYNTAX),6_final,65604,192.5x160.4,48.0,9.1,0.0,0,,11.6,,,201,16410,first functional ECO on the rel layout: 381 cells added (2 hold cells) 11 removed 535 nets routed with all others held; 135 flavour swaps; SIGNOFF FAIL on frozen routing drc lvs electrical goals (patches written at the origin by the splice; ports read before their HB input cells; filler exception names; goal bounds)

@@ -55,7 +55,8 @@ the slow and fast corners.
 
 ## Status
 
-The block is signed off. On the layout of r12 a whole `signoff run signoff/vdp.toml` ended
+Release 1.0 is signed off; release 1.1 is not (section Release 1.1). The block is signed off
+as release 1.0. On the layout of r12 a whole `signoff run signoff/vdp.toml` ended
 `SIGNOFF PASS vdp: 28 passed`, in both modes (`func`, `shift`) at the slow, typical and fast corners. The block
 is flat, so there is no hierarchy to time flat. The project's own checks in the same
 `make signoff` all passed: the scan shift simulation of all eight chains on the final netlist,
@@ -140,6 +141,75 @@ clone of `e3f7ba2`, in an empty build folder and without anything outside the cl
 synthesis in about two hours and ended `SIGNOFF PASS vdp: 28 passed; not applicable: lock,
 frozen, antenna, rebuilt, levels, faults`, with the record check passing and every own check
 passing. Its figures equal those above.
+
+A second fresh clone, of commit `0f5391e` (whose `make signoff` builds release 1.0 and then
+the ECO), in an empty build folder and without anything outside the clone, built release 1.0
+from synthesis in about 2.5 hours on this machine and signed it off as run `rel`:
+`SIGNOFF PASS vdp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`,
+the record check passing against `runs/signoff.csv`, and `PASS signoff` with every own check
+passing. Its setup (+9.93 ps), hold (+11.31 ps at the fast corner in both modes), power
+(49.99 mW), IR drop (2.52%) and cell counts (61,165 and 65,234) equal run r12's. The
+clone was fast-forwarded to later commits, which change only `eco/`, `signoff/vdp_eco.toml`
+and the documents, while those stages ran, and its ECO part was stopped for the reasons under
+Release 1.1.
+
+## Release 1.1
+
+Release 1.1 adds `STATUS.SYNTAX`, bit 3 of the register port's `STATUS` (address 0x401): it
+is set when a CAVLC instruction decodes a code that no table holds or a count beyond its
+block, stays set over later legal decodes, and is cleared by a core reset and by a `START`
+that starts the core, not by `reg_rst_n` alone (`doc/spec.rst`, section Syntax errors;
+`doc/interface.rst`). Every other result, port and bit is as in release 1.0, and
+`eco/equivalence.sh` proves the patched RTL equal to release 1.0's everywhere but that bit.
+
+It is made as a functional ECO on the routed layout of release 1.0 (`eco/`,
+`runs/eco/syntax.rst`): the released `rtl/`, `tb/` and flow are untouched, the change is a
+patch applied to a copy under `build/eco/src`, and the ECO stage copies the changed
+registers' fan-in cones from the patched synthesis into the release 1.0 database, with the
+outline, pins, pin order, placement and clock tree kept. For the integrator:
+
+* the register map gains `STATUS` bit 3; no port, pin, pin order or outline changes
+* the views are rebuilt from the ECO database into `build/views/FLOW_VARIANT_syntax/`, with
+  the same files as release 1.0; the netlist has 381 more cells and 11 fewer, and chain 3
+  one more flop (`u_cavlc.syntax_error_q`, after `u_core.mbox[3]`)
+* `doc/integration.rst` gives the release 1.1 figures and the reading of shift mode that
+  matches the sign-off's
+
+Status of release 1.1: **not signed off**. The first ECO layout, variant `rel_syntax` built
+on a copy of the release 1.0 layout of run `rel` (below) with the ECO scripts of commit
+`4785af5`, was signed off with `signoff/vdp_eco.toml` and failed three items, each traced to
+the ECO scripts (`runs/eco/syntax.rst`):
+
+* `electrical` port_buffers: the patch read `rst_n` and `reg_rst_n` on the port nets, because
+  the script passed the port's input cell only when it was a BUF, and those are HB3xp67; fixed
+  in `eco/functional.py` (commit `9acbb6d`)
+* `frozen` listed: three exception names (`FILLER*`, `DECAP*`, `ECO_SYNTAX_FILLER_*`) matched
+  no change, since the sign-off does not count fillers; removed (commit `9acbb6d`)
+* `lvs` gds/wires: 1,648 patch shapes of the spliced nets were written as zero boxes at the
+  die's origin, and the splice's own comparison left patches out; fixed in `eco/splice.py`
+  (commit `b0d53a0`), whose comparison now finds 425 of 535 nets different on the first
+  layout and none on the new splice
+
+The layout is being rebuilt from the ECO's placement with those fixes; no release 1.1
+figure is signed off. Its own targets are in `signoff/vdp_eco.toml`; the first layout's
+figures against them are in `runs/eco/syntax.rst`.
+
+Finding 2 of the release 1.0 review, the shift-mode hold that a plain OpenSTA session reads
+from the hand-off views, is closed in the first ECO layout: +12.38 ps with the kit's Liberty
+and the hand-off `shift.sdc`, where release 1.0 reads +2.06 ps (`eco/plain_shift_hold.tcl`).
+`doc/integration.rst` gives the reading that matches the sign-off.
+
+Open for release 1.1:
+
+* its sign-off, `signoff run signoff/vdp_eco.toml --release`, its record in
+  `runs/signoff.csv` and a `make signoff` from a fresh clone through the ECO
+* the new detection gates read the CAVLC window flops directly; before the flavour swaps the
+  first layout had 30 window endpoints under 0 ps of setup (worst -17.47 ps), which 135
+  swaps recovered (+9.1 ps in the flow's reading), so the new logic is not kept off the
+  CAVLC unit's critical nets as the plan asked
+* bench gaps of the new function: the exact EX-cycle read timing is checked in the model
+  only; a set and a clear in the same cycle cannot be seen at the ports; a `clvl` past
+  TotalCoeff that reads 16 zero bits has no case
 
 ## Use
 
