@@ -21,7 +21,12 @@ Run   Layout commit Sign-off commit Sign-off
 r12   ``d9444cc``   ``d9444cc``     SIGNOFF PASS, 28 checks and the record written,
                                     ``func`` and ``shift`` at the slow, typical and
                                     fast corners; the release run SIGNOFF PASS, 29
+rel   ``0f5391e``   ``8b2cb4c``     release 1.0 rebuilt in a fresh clone: SIGNOFF PASS,
+                                    28 checks, the record compared; figures equal r12's
 ===== ============= =============== ===================================================
+
+Release 1.1 has no signed-off run yet: its first ECO layout on run ``rel``
+(section Release 1.1) failed the sign-off.
 
 Hand-off views
 ==============
@@ -449,10 +454,12 @@ For the subsystem it changes:
   read under the margin.
 
 Status: release 1.1 is not signed off yet. Its first ECO layout (variant
-``rel_syntax``, built from the release 1.0 layout of run ``rel``) failed three
-sign-off items, each traced to the ECO scripts and fixed in them
-(``runs/eco/syntax.rst``), and the layout is being built again. Its figures
-below are from that first layout and hold for it only.
+``rel_syntax``, built from the release 1.0 layout of run ``rel``) failed six
+sign-off items (frozen, routing, drc, lvs, electrical, goals), each traced to
+the ECO scripts or configuration and fixed there (``runs/eco/syntax.rst``), and
+the layout is being built again. Its timing passed: setup +9.06 ps at the slow
+corner, hold +11.57 ps at the fast corner in both modes. The figures below are
+from that first layout and hold for it only.
 
 .. list-table:: Shift-mode hold at the fast corner from the hand-off views (ps)
    :header-rows: 1

@@ -172,32 +172,40 @@ outline, pins, pin order, placement and clock tree kept. For the integrator:
 * the views are rebuilt from the ECO database into `build/views/FLOW_VARIANT_syntax/`, with
   the same files as release 1.0; the netlist has 381 more cells and 11 fewer, and chain 3
   one more flop (`u_cavlc.syntax_error_q`, after `u_core.mbox[3]`)
-* `doc/integration.rst` gives the release 1.1 figures and the reading of shift mode that
-  matches the sign-off's
+* `doc/integration.rst` gives these changes and the readings of shift mode; the signed-off
+  figures of release 1.1 are open
 
 Status of release 1.1: **not signed off**. The first ECO layout, variant `rel_syntax` built
 on a copy of the release 1.0 layout of run `rel` (below) with the ECO scripts of commit
-`4785af5`, was signed off with `signoff/vdp_eco.toml` and failed three items, each traced to
-the ECO scripts (`runs/eco/syntax.rst`):
+`4785af5`, was signed off with `signoff/vdp_eco.toml`: `SIGNOFF FAIL vdp_eco: 24 passed;
+failed: frozen, routing, drc, lvs, electrical, goals`. Slack (setup +9.06 ps at the slow
+corner, hold +11.57 ps at the fast corner in both modes), clocks, equivalence, gate-level
+simulation, bench, coverage, mutants, power, IR drop and the six faults passed. Each failure
+was traced to the ECO scripts or the configuration (`runs/eco/syntax.rst`):
 
 * `electrical` port_buffers: the patch read `rst_n` and `reg_rst_n` on the port nets, because
   the script passed the port's input cell only when it was a BUF, and those are HB3xp67; fixed
   in `eco/functional.py` (commit `9acbb6d`)
 * `frozen` listed: three exception names (`FILLER*`, `DECAP*`, `ECO_SYNTAX_FILLER_*`) matched
   no change, since the sign-off does not count fillers; removed (commit `9acbb6d`)
-* `lvs` gds/wires: 1,648 patch shapes of the spliced nets were written as zero boxes at the
-  die's origin, and the splice's own comparison left patches out; fixed in `eco/splice.py`
-  (commit `b0d53a0`), whose comparison now finds 425 of 535 nets different on the first
-  layout and none on the new splice
+* `lvs`, `drc` and `routing`: 1,648 patch shapes of the spliced nets were written as zero
+  boxes at the die's origin, which left them out of the GDS and left Min_Area, corner-spacing
+  and end-of-line markers in the ECO region, and the splice's own comparison left patches
+  out; fixed in `eco/splice.py` (commit `b0d53a0`), whose comparison now finds 425 of 535
+  nets different on the first layout and none on the new splice
+* `goals`: one cell line named the other goal instead of a measured figure, and the sign-off
+  counts 546 nets rerouted, the 11 nets of the swept gates included, against a bound of 535;
+  both fixed in `signoff/vdp_eco.toml` (commit `1a9678f`)
 
 The layout is being rebuilt from the ECO's placement with those fixes; no release 1.1
 figure is signed off. Its own targets are in `signoff/vdp_eco.toml`; the first layout's
 figures against them are in `runs/eco/syntax.rst`.
 
-Finding 2 of the release 1.0 review, the shift-mode hold that a plain OpenSTA session reads
-from the hand-off views, is closed in the first ECO layout: +12.38 ps with the kit's Liberty
-and the hand-off `shift.sdc`, where release 1.0 reads +2.06 ps (`eco/plain_shift_hold.tcl`).
-`doc/integration.rst` gives the reading that matches the sign-off.
+The shift-mode hold that a plain OpenSTA session reads from the release 1.0 hand-off views
+with the kit's Liberty (+2.06 ps, under the 10 ps margin) is closed in the first ECO layout:
++12.38 ps in the same reading (`eco/plain_shift_hold.tcl`). `doc/integration.rst` gives the
+reading that matches the sign-off (`eco/matched_shift_hold.tcl`: +11.31 ps on release 1.0,
+the sign-off's figure, and +11.57 ps on the first ECO layout).
 
 Open for release 1.1:
 
