@@ -446,9 +446,11 @@ For the subsystem it changes:
 * the views, rebuilt from the ECO database by ``make eco-views`` (or ``make
   signoff``) into ``build/views/<variant>_syntax/``, with the same files as
   release 1.0;
-* scan chain 3, which gains the flop ``u_cavlc.syntax_error_q`` after
-  ``u_core.mbox[3]``: 1094 flops, so the chain no longer inverts from
-  ``scan_in[3]`` to ``scan_out[3]``; the other chains are unchanged;
+* scan chain 2, which gains the flop ``u_cavlc.syntax_error_q`` after
+  ``u_core.mbox[3]``: 1095 flops, so the chain now inverts from
+  ``scan_in[2]`` to ``scan_out[2]`` (the scan shift simulation of the first
+  ECO layout's netlist saw 1095 flops, inverting); the other chains are
+  unchanged;
 * two hold cells at the inputs behind ``reg_rst_n`` and ``rf_valid``, which
   close the two paths that the kit's Liberty and the hand-off ``shift.sdc``
   read under the margin.

@@ -1067,7 +1067,7 @@ stitched after the first global placement, in placement order. A shift
 simulation passes a pattern through every chain.
 
 Release 1.1 adds one scan flop, ``u_cavlc.syntax_error_q`` (the ``SYNTAX``
-bit), to chain 3. It hangs on an ungated ``clk`` leaf, because every clock
+bit), to chain 2. It hangs on an ungated ``clk`` leaf, because every clock
 gate of the CAVLC unit is closed while the core is halted and a ``START`` must
 still clear the bit. It is stitched directly after the scan flop whose leaf it
 shares.

@@ -215,6 +215,11 @@ Failures on the way
     ``nets_rerouted`` was 546 against a bound of 535 (above). Both cell lines now derive
     from cells_added, and the bound is 546.
 
+* ``eco/functional.py`` prints the new flop's chain as 3, but the flop went into chain 2, as
+  the updated chain list and the scan shift simulation of the ECO netlist show (chain 2 has
+  1095 flops, inverting, where release 1.0 has 1094, non-inverting). The script numbers the
+  chains by line of the chain list, whose first line is a comment; only the message is
+  wrong, and it is left so for the running second ECO layout and listed here.
 * ``make eco-signoff`` then ran the project's own checks on the first layout; their results
   are in the section Own checks.
 

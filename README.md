@@ -170,7 +170,7 @@ outline, pins, pin order, placement and clock tree kept. For the integrator:
 
 * the register map gains `STATUS` bit 3; no port, pin, pin order or outline changes
 * the views are rebuilt from the ECO database into `build/views/FLOW_VARIANT_syntax/`, with
-  the same files as release 1.0; the netlist has 381 more cells and 11 fewer, and chain 3
+  the same files as release 1.0; the netlist has 381 more cells and 11 fewer, and chain 2
   one more flop (`u_cavlc.syntax_error_q`, after `u_core.mbox[3]`)
 * `doc/integration.rst` gives these changes and the readings of shift mode; the signed-off
   figures of release 1.1 are open
