@@ -231,3 +231,30 @@ FLOW_VARIANT=rel SIGNOFF_ARGS=--record`` runs again in the fresh clone that buil
 ``rel``, from the ECO's placement: 381 cells added, 11 removed, 731 fillers taken out and
 110 added, 534 nets routed with no held net released, and the new splice passing its
 comparison on all 534. It had not reached the sign-off when this record was written.
+
+Own checks on the first layout
+------------------------------
+
+``make eco-signoff``'s own checks on the first ECO layout, as far as they had run when this
+record was written:
+
+* scan shift simulation of the ECO netlist: PASS, all eight chains; chain 2 1095 flops,
+  inverting (release 1.0: 1094, non-inverting), the others as in release 1.0
+* four-state reset run of the patched RTL: PASS
+* clock tree report, both modes at every corner: PASS. ``clk`` at the slow corner: latest
+  sink 329.6 ps (``u_core.u_permute/result[81]``, as in release 1.0), skew 67.9 ps (68.4),
+  worst port register +27.5 ps from the mean (+27.6)
+* Vt mix: PASS, SLVT 15.60% of cells (release 1.0: 15.27%), after the 135 swaps
+* permute paths and exception report: PASS. The exception report counts 12 pins under the
+  reset synchronizer bypass where release 1.0 has 8, the four patch gates that read
+  ``rst_n`` and ``reg_rst_n`` ahead of their input cells (the electrical failure above), and
+  7,776 scan-enable pins (7,775 and the new flop). These records are not committed, since
+  they belong to the failed layout.
+
+Before the check, ``eco/plain_shift_hold.tcl`` and ``eco/matched_shift_hold.tcl`` were run by
+hand on the first layout's views: +12.38 ps and +11.57 ps, both PASS; on the release 1.0 views
+of run ``rel`` the plain reading fails at +2.06 ps and the matched one passes at +11.31 ps.
+With the hand-off reference registers in place of the sign-off's the matched reading also
+fails at +2.06 ps, so the reference register, not the clock gate's condition, causes most of
+the difference.
+
