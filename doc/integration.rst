@@ -458,8 +458,9 @@ For the subsystem it changes:
 Status: release 1.1 is not signed off yet. Its first ECO layout (variant
 ``rel_syntax``, built from the release 1.0 layout of run ``rel``) failed six
 sign-off items (frozen, routing, drc, lvs, electrical, goals), each traced to
-the ECO scripts or configuration and fixed there (``runs/eco/syntax.rst``), and
-the layout is being built again. Its timing passed: setup +9.06 ps at the slow
+the ECO scripts or configuration and fixed there (``runs/eco/syntax.rst``). A
+second layout with those fixes still failed DRC on spacing markers between the
+routed ECO nets and the held ones. Its timing passed: setup +9.06 ps at the slow
 corner, hold +11.57 ps at the fast corner in both modes. The figures below are
 from that first layout and hold for it only.
 

@@ -227,10 +227,36 @@ Second ECO run
 --------------
 
 With the fixes of commits ``9acbb6d``, ``b0d53a0`` and ``1a9678f``, ``make eco-signoff
-FLOW_VARIANT=rel SIGNOFF_ARGS=--record`` runs again in the fresh clone that built run
-``rel``, from the ECO's placement: 381 cells added, 11 removed, 731 fillers taken out and
-110 added, 534 nets routed with no held net released, and the new splice passing its
-comparison on all 534. It had not reached the sign-off when this record was written.
+FLOW_VARIANT=rel SIGNOFF_ARGS=--record`` ran again in the fresh clone that built run ``rel``,
+from the ECO's placement: 381 cells added, 11 removed, 731 fillers taken out and 110 added,
+534 nets routed with no held net released, the new splice passing its comparison on all 534.
+The in-stage check passed (hold +9.36 ps against +9.38 ps on the start database in its
+reading; setup -19.87 ps before the swaps, left to the swap stage), the clock tree report
+passed in both modes at every corner, and 130 swaps gave +9.1 ps of setup in the flow's
+reading. While ``make`` wrote the views, ``signoff run signoff/vdp_eco.toml -D variant=rel
+-D eco=rel_syntax --out build/signoff/vdp_eco_parallel`` was started by hand on the same
+database, so that a result would exist before the stop; it ended:
+
+the run had not ended at the stop. As far as it had printed (08:10): ``electrical``,
+``frozen`` (7 of 7), ``lvs`` (7 of 7), ``slack`` (36 of 36), ``clocks``, ``corners``,
+``equiv``, ``rtl``, ``gatesim``, ``bench``, ``coverage``, ``mutants``, ``power``, ``ir``,
+``crossings``, ``placement``, ``grid``, ``macros``, ``sdc``, ``constrained``, ``exceptions``,
+``structure``, ``size``, ``design`` and ``parasitics`` PASS; ``drc`` FAIL, 3 of 6 items::
+
+   fail rule/M2.S.6: 11 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (71.71, 107.02) ...
+   fail rule/M3.S.6: 48 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (95.72, 147.93) ...
+   fail rule/M4.S.2: 4 of 'Min. horizontal spacing between M4 : 40nm' at (70.80, 114.68) ...
+
+The patch fix removed the origin shapes and the Min_Area and enclosure markers, and the
+electrical and frozen fixes hold. The markers left all lie in the ECO region, between routed
+ECO nets and held ones: the held nets are special wiring while the changed nets are routed,
+and the router's corner-to-corner and end-of-line checks evidently do not hold a routed net
+away from special wiring. That is the next cause to work on (held nets as fixed regular
+wiring, or a repair round on the markers with the held nets released), and ``routing``,
+``goals``, ``faults`` and ``record`` had not printed.
+
+The run of ``make`` (views, its own sign-off with ``--record``, the own checks) had not ended
+at the stop, so the record rows, ``--release`` and the own checks on this layout are open.
 
 Own checks on the first layout
 ------------------------------

@@ -197,8 +197,11 @@ was traced to the ECO scripts or the configuration (`runs/eco/syntax.rst`):
   counts 546 nets rerouted, the 11 nets of the swept gates included, against a bound of 535;
   both fixed in `signoff/vdp_eco.toml` (commit `1a9678f`)
 
-The layout is being rebuilt from the ECO's placement with those fixes; no release 1.1
-figure is signed off. Its own targets are in `signoff/vdp_eco.toml`; the first layout's
+A second ECO layout with those fixes was built in the fresh clone of run `rel`; its sign-off
+had not ended at the stop, but `electrical`, `frozen`, `lvs` and `slack` passed there and
+`drc` failed on 63 corner-to-corner and 4 M4 spacing markers in the ECO region, between the
+routed ECO nets and the held ones (`runs/eco/syntax.rst`, section Second ECO run). No
+release 1.1 figure is signed off. Its own targets are in `signoff/vdp_eco.toml`; the first layout's
 figures against them are in `runs/eco/syntax.rst`.
 
 The shift-mode hold that a plain OpenSTA session reads from the release 1.0 hand-off views
@@ -209,6 +212,7 @@ the sign-off's figure, and +11.57 ps on the first ECO layout).
 
 Open for release 1.1:
 
+* the spacing markers between routed and held nets in the second ECO layout (above)
 * its sign-off, `signoff run signoff/vdp_eco.toml --release`, its record in
   `runs/signoff.csv` and a `make signoff` from a fresh clone through the ECO
 * the new detection gates read the CAVLC window flops directly; before the flavour swaps the
