@@ -202,8 +202,9 @@ Failures on the way
     been written as a zero box at the die's origin (``RECT ( -83565 -135852 -83565 -135852
     )`` in the DEF), since ``dbWire.getShape`` by junction id returns an empty box for a
     patch, and the splice's comparison used the path iterator, which leaves patches out.
-    1,648 shapes were missing from the GDS, and the missing patches left Min_Area (922),
-    Corner_Spacing (188) and end-of-line markers in the ECO region. ``eco/splice.py`` now
+    1,648 shapes were missing from the GDS, and the missing patches left 922 Min_Area markers
+    in the ECO region. Its 188 Corner_Spacing and the end-of-line markers stood there too;
+    the second layout, with the patches, keeps most of them, so they have another cause. ``eco/splice.py`` now
     copies the RECT opcode's datum and its three operands, and compares patches too: on the
     first layout that comparison finds 425 of 535 nets different, on the new splice none.
   - ``electrical`` port_buffers: the patch read ``rst_n`` and ``reg_rst_n`` on the port

@@ -189,9 +189,9 @@ was traced to the ECO scripts or the configuration (`runs/eco/syntax.rst`):
 * `frozen` listed: three exception names (`FILLER*`, `DECAP*`, `ECO_SYNTAX_FILLER_*`) matched
   no change, since the sign-off does not count fillers; removed (commit `9acbb6d`)
 * `lvs`, `drc` and `routing`: 1,648 patch shapes of the spliced nets were written as zero
-  boxes at the die's origin, which left them out of the GDS and left Min_Area, corner-spacing
-  and end-of-line markers in the ECO region, and the splice's own comparison left patches
-  out; fixed in `eco/splice.py` (commit `b0d53a0`), whose comparison now finds 425 of 535
+  boxes at the die's origin, which left them out of the GDS and left Min_Area markers in the
+  ECO region (its corner-spacing markers have another cause, below), and the splice's own
+  comparison left patches out; fixed in `eco/splice.py` (commit `b0d53a0`), whose comparison now finds 425 of 535
   nets different on the first layout and none on the new splice
 * `goals`: one cell line named the other goal instead of a measured figure, and the sign-off
   counts 546 nets rerouted, the 11 nets of the swept gates included, against a bound of 535;
