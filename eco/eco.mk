@@ -30,7 +30,7 @@ eco-synth: eco-source
 # cones, placement, scan and input hold cells; the held-net routing and the splice; the stage's
 # own timing and clock tree checks. A change to a check then reruns the check alone.
 ECO_PLACE_INPUTS := eco/eco.mk eco/cone.py eco/functional.py eco/shift_hold.tcl
-ECO_ROUTE_INPUTS := eco/held_route.py eco/splice.py eco/route_setup.tcl
+ECO_ROUTE_INPUTS := eco/held_route.py eco/splice.py eco/route_check.py eco/route_setup.tcl
 ECO_CHECK_INPUTS := eco/check.tcl scripts/clock_tree_report.tcl
 
 define eco_stamp
@@ -51,10 +51,13 @@ ECO_LEFS = $(shell $(ORFS_ECO) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS
 ECO_RCX = $(shell $(ORFS_ECO) print-RCX_RULES 2>/dev/null | sed 's/^[^:]*: *//')
 BASE_VIEWS := $(CURDIR)/build/views/$(BASE_VARIANT)
 
-# The first routing round stops early: a violation that is left after it between a changed
-# net and a held one is cleared by releasing the held net and routing again.
+# A round routes the changed nets with every other net held, splices them in and runs the
+# router's rule check on the result. The first round stops early: a violation that is left after
+# it between a changed net and a held one is cleared by releasing the held net (status 3). A
+# violation that the rule check finds between a changed net and a held one, which the router did
+# not see, becomes a guard shape of the held net in the next round (status 4).
 ECO_FIRST_ITERATIONS := 20
-ECO_ROUNDS := 1 2 3 4
+ECO_ROUNDS := 1 2 3 4 5 6
 
 # patch cones, placement, scan and the input hold cells
 $(ECO_RESULTS)/eco_placed.odb: $(ECO_RESULTS)/eco_place.inputs | $(BASE_RESULTS)/6_final.odb \
@@ -73,23 +76,35 @@ $(ECO_RESULTS)/eco_placed.odb: $(ECO_RESULTS)/eco_place.inputs | $(BASE_RESULTS)
 	  $(ECO_RESULTS)/eco_changes_placed.json > $(ECO_RESULTS)/eco_new_cells.txt
 	mv $@.new $@
 
-# held-net routing of the changed nets, then their wiring spliced into the placed database
+# held-net routing of the changed nets, their wiring spliced into the placed database, and the
+# rule check, in rounds
 $(ECO_RESULTS)/eco_routed.odb: $(ECO_RESULTS)/eco_route.inputs $(ECO_RESULTS)/eco_placed.odb
-	rm -f $(ECO_RESULTS)/eco_released_nets.txt $(ECO_RESULTS)/eco_route_drc.rpt
+	rm -f $(ECO_RESULTS)/eco_released_nets.txt $(ECO_RESULTS)/eco_route_drc.rpt $(ECO_RESULTS)/eco_route_guards.txt \
+	  $(ECO_RESULTS)/eco_route_check.rpt $(ECO_RESULTS)/eco_route_check.txt $@.new
 	for round in $(ECO_ROUNDS); do \
 	  status=0; \
 	  ECO_LEFS="$(ECO_LEFS)" ECO_DEF=$(ECO_RESULTS)/eco_placed.def ECO_ROUTE_NETS=$(ECO_RESULTS)/eco_route_nets.txt \
 	    ECO_RELEASED_NETS=$(ECO_RESULTS)/eco_released_nets.txt ECO_ROUTE_DRC=$(ECO_RESULTS)/eco_route_drc.rpt \
+	    ECO_ROUTE_GUARDS=$(ECO_RESULTS)/eco_route_guards.txt \
 	    ECO_ROUTED_ODB=$(ECO_RESULTS)/eco_held_route.odb ECO_THREADS=$(ECO_THREADS) \
 	    ECO_ROUTE_ITERATIONS=$$(test $$round = 1 && echo $(ECO_FIRST_ITERATIONS) || echo 64) \
 	    ECO_ROUTE_SETUP="$$(cat eco/route_setup.tcl)" \
 	    $(ECO_PYTHON) eco/held_route.py > $(ECO_LOGS)/eco_3_route_$$round.log 2>&1 || status=$$?; \
 	  grep '^held_route\|ERROR' $(ECO_LOGS)/eco_3_route_$$round.log; \
-	  test $$status = 3 || break; \
+	  test $$status = 3 && continue; \
+	  test $$status = 0 || break; \
+	  ECO_SPLICE_INTO=$(ECO_RESULTS)/eco_placed.odb ECO_ROUTED_ODB=$(ECO_RESULTS)/eco_held_route.odb \
+	    ECO_ROUTE_NETS="$(ECO_RESULTS)/eco_route_nets.txt $$(ls $(ECO_RESULTS)/eco_released_nets.txt 2>/dev/null)" \
+	    ECO_SPLICED_ODB=$@.new $(ECO_PYTHON) eco/splice.py > $(ECO_LOGS)/eco_4_splice_$$round.log 2>&1 || status=$$?; \
+	  grep '^splice\|ERROR' $(ECO_LOGS)/eco_4_splice_$$round.log; \
+	  test $$status = 0 || break; \
+	  ECO_CHECK_DB=$@.new ECO_ROUTE_NETS="$(ECO_RESULTS)/eco_route_nets.txt $$(ls $(ECO_RESULTS)/eco_released_nets.txt 2>/dev/null)" \
+	    ECO_ROUTE_CHECK_RPT=$(ECO_RESULTS)/eco_route_check.rpt ECO_ROUTE_CHECK_SUMMARY=$(ECO_RESULTS)/eco_route_check.txt \
+	    ECO_ROUTE_GUARDS=$(ECO_RESULTS)/eco_route_guards.txt ECO_THREADS=$(ECO_THREADS) \
+	    $(ECO_PYTHON) eco/route_check.py > $(ECO_LOGS)/eco_4_check_$$round.log 2>&1 || status=$$?; \
+	  grep '^route_check\|ERROR' $(ECO_LOGS)/eco_4_check_$$round.log; \
+	  test $$status = 4 || break; \
 	done; test $$status = 0
-	ECO_SPLICE_INTO=$(ECO_RESULTS)/eco_placed.odb ECO_ROUTED_ODB=$(ECO_RESULTS)/eco_held_route.odb \
-	  ECO_ROUTE_NETS="$(ECO_RESULTS)/eco_route_nets.txt $$(ls $(ECO_RESULTS)/eco_released_nets.txt 2>/dev/null)" \
-	  ECO_SPLICED_ODB=$@.new $(ECO_PYTHON) eco/splice.py 2>&1 | tee $(ECO_LOGS)/eco_4_splice.log
 	python3 -c 'import json, os, sys; changes = json.load(open(sys.argv[1])); \
 	  changes["released"] = open(sys.argv[2]).read().split() if os.path.exists(sys.argv[2]) else []; \
 	  json.dump(changes, open(sys.argv[3], "w"), indent=1)' \
@@ -104,13 +119,18 @@ $(ECO_RESULTS)/5_2_route_drt.odb: $(ECO_RESULTS)/eco_check.inputs $(ECO_RESULTS)
 	  ECO_CHECK_TOLERANCE_PS=$(ECO_CHECK_TOLERANCE_PS) ECO_CHECK_NEW_CELLS=$(ECO_RESULTS)/eco_new_cells.txt \
 	  openroad -exit -no_init -no_splash -threads $(ECO_THREADS) eco/check.tcl 2>&1 | tee $(ECO_LOGS)/eco_5_check.log
 	for mode in $(CLOCK_MODES); do for corner in $(CHECK_CORNERS); do \
-	  CLOCK_DESIGN=$(ECO_RESULTS)/eco_routed.odb \
+	  { CLOCK_DESIGN=$(ECO_RESULTS)/eco_routed.odb \
 	  CLOCK_SPEF=$(FLOW_WORK)/objects/asap7/vdp/$(ECO_VARIANT)/check/eco.spef \
 	  CLOCK_SDC=constraints/$$mode.sdc CLOCK_MODE=$$mode \
 	  CLOCK_PORT_WINDOW_PS=$$(test $$mode = func && echo $(PORT_WINDOW_func) || echo $(PORT_WINDOW_shift)) \
 	  CLOCK_CORNERS=$$corner CLOCK_LIBS_slow="$(LIBS_slow)" CLOCK_LIBS_typical="$(LIBS_typical)" \
 	  CLOCK_LIBS_fast="$(LIBS_fast)" CLOCK_SLEW_LIMIT_PS=$$(test $$corner != typical || echo $(SLEW_LIMIT_typical)) \
-	  openroad -exit -no_init -no_splash scripts/clock_tree_report.tcl | tee $(ECO_LOGS)/eco_5_clock_$${mode}_$$corner.log; \
+	  openroad -exit -no_init -no_splash scripts/clock_tree_report.tcl > $(ECO_LOGS)/eco_5_clock_$${mode}_$$corner.log 2>&1; \
+	  echo $$? > $(ECO_LOGS)/eco_5_clock_$${mode}_$$corner.status; } & \
+	done; done; wait
+	for mode in $(CLOCK_MODES); do for corner in $(CHECK_CORNERS); do \
+	  cat $(ECO_LOGS)/eco_5_clock_$${mode}_$$corner.log; \
+	  test "$$(cat $(ECO_LOGS)/eco_5_clock_$${mode}_$$corner.status)" = 0 || exit 1; \
 	done; done
 	cp $(BASE_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
 	cp $(ECO_RESULTS)/eco_routed.odb $@

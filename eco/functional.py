@@ -216,7 +216,7 @@ for inst in registers:
     touched.add(scan_out.getName())
     stitched.append((neighbour.getName(), inst.getName()))
     print(f"functional: {inst.getName()} on clock net {neighbour.findITerm('CLK').getNet().getName()}, "
-          f"after {neighbour.getName()} in chain {chain_of[neighbour.getName()]}")
+          f"after {neighbour.getName()} in chain {chain_lines[chain_of[neighbour.getName()]].split()[1]}")
 
 # changed inputs of start registers, and the gates that then drive nothing
 for target in cone["targets"]:

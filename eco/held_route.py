@@ -6,9 +6,12 @@ import time
 import odb
 from openroad import Design, Tech
 
-# Every net outside the route list keeps its wires exactly: its shapes become special wiring
-# for the time of the routing, which the router treats as fixed, and only the listed nets are
-# routed. Their wires are then written to a database of their own for splicing.
+# Every net outside the route list keeps its wires exactly: its shapes, patches included, become
+# special wiring for the time of the routing, which the router treats as fixed, and only the
+# listed nets are routed. Their wires are then written to a database of their own for splicing.
+# The router checks only plain spacing against special wiring, not corner and end-of-line
+# spacing, so the routing check after the splice names the places where a routed net came too
+# close to a held one; each is given to the held net as a guard shape in the next round.
 
 lefs = os.environ["ECO_LEFS"].split()
 def_file = os.environ["ECO_DEF"]
@@ -16,6 +19,7 @@ route_list = os.environ["ECO_ROUTE_NETS"]
 output = os.environ["ECO_ROUTED_ODB"]
 released_file = os.environ["ECO_RELEASED_NETS"]
 report = os.environ["ECO_ROUTE_DRC"]
+guards_file = os.environ["ECO_ROUTE_GUARDS"]
 iterations = os.environ.get("ECO_ROUTE_ITERATIONS", "64")
 threads = int(os.environ.get("ECO_THREADS", "4"))
 
@@ -37,9 +41,39 @@ if missing:
     sys.exit(f"ERROR held_route: nets not in the DEF: {' '.join(sorted(missing)[:10])}")
 
 
+# the patches at a path's points, which the path iterator leaves out; a RECT's deltas are its
+# opcode's datum and the three operands after it
+def patches(wire):
+    found = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer = None
+    point = None
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            return found
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                      odb.dbWireDecoder.VWIRE):
+            layer = decoder.getLayer()
+        elif opcode == odb.dbWireDecoder.POINT:
+            point = decoder.getPoint()[:2]
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            point = decoder.getPoint_ext()[:2]
+        elif opcode == odb.dbWireDecoder.RECT:
+            x1, y1, x2, y2 = [wire.getData(decoder.getJunctionId() + offset) for offset in range(4)]
+            found.append((layer, point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2))
+
+
+swires = {}
+patch_count = 0
+
+
 def hold_net(net):
+    global patch_count
     wire = net.getWire()
     swire = odb.dbSWire_create(net, "ROUTED")
+    swires[net.getName()] = swire
     paths = odb.dbWirePathItr()
     paths.begin(wire)
     path = odb.dbWirePath()
@@ -56,6 +90,10 @@ def hold_net(net):
             else:
                 odb.dbSBox_create(swire, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
             count += 1
+    for layer, x1, y1, x2, y2 in patches(wire):
+        odb.dbSBox_create(swire, layer, x1, y1, x2, y2, "NONE")
+        count += 1
+        patch_count += 1
     odb.dbWire_destroy(wire)
     net.setSpecial()
     return count
@@ -74,8 +112,22 @@ for name in routed:
     wire = block.findNet(name).getWire()
     if wire is not None:
         odb.dbWire_destroy(wire)
-print(f"held_route: {held} nets held as {shapes} special shapes, {len(routed)} nets to route, "
-      f"{time.time() - start:.0f} s")
+guards = 0
+if os.path.exists(guards_file):
+    with open(guards_file) as handle:
+        for line in handle:
+            if not line.strip() or line.startswith("#"):
+                continue
+            name, layer_name, x1, y1, x2, y2 = line.split()
+            if name not in swires:
+                continue
+            layer = tech.getDB().getTech().findLayer(layer_name)
+            if layer is None:
+                sys.exit(f"ERROR held_route: guard on unknown layer {layer_name}")
+            odb.dbSBox_create(swires[name], layer, int(x1), int(y1), int(x2), int(y2), "NONE")
+            guards += 1
+print(f"held_route: {held} nets held as {shapes} special shapes ({patch_count} patches), {guards} guard shapes, "
+      f"{len(routed)} nets to route, {time.time() - start:.0f} s")
 
 design.evalTclString(f"set_thread_count {threads}")
 design.evalTclString(os.environ.get("ECO_ROUTE_SETUP", ""))
