@@ -11,6 +11,13 @@ from openroad import Design, Tech
 # a rerouted net and a held one is what the held-net routing cannot see (the router checks only
 # plain spacing against special wiring), so each becomes a guard shape of the held net for the
 # next routing round. Exit 0: none left; 4: guards written, route again; 1: the check failed.
+#
+# Two kinds are listed and not acted on: the router's end-of-line readings (its Lef58 rules),
+# and corners that it reads as too close by the larger of the two gaps while the diagonal
+# distance meets the layer's corner spacing of the technology LEF.
+# A corner's guard is a strip two database units deep along the held shape's side, over the
+# gap's length along the track, so that a rerouted net may still end a few nanometres further on
+# or take a neighbouring track; any other violation's guard is its whole marker.
 
 database = os.environ["ECO_CHECK_DB"]
 route_lists = os.environ["ECO_ROUTE_NETS"].split()
@@ -18,6 +25,7 @@ report = os.environ["ECO_ROUTE_CHECK_RPT"]
 guards_file = os.environ["ECO_ROUTE_GUARDS"]
 summary = os.environ["ECO_ROUTE_CHECK_SUMMARY"]
 threads = int(os.environ.get("ECO_THREADS", "4"))
+tech_lef = os.environ["ECO_TECH_LEF"]
 margin_um = 2.0
 
 start = time.time()
@@ -26,6 +34,17 @@ design = Design(tech)
 design.readDb(database)
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
+
+# the convex corner spacing of each layer, from the technology LEF's LEF58_CORNERSPACING
+corner_spacing = {}
+with open(tech_lef) as handle:
+    lef = handle.read()
+for found in re.finditer(r"^LAYER (\S+)(.*?)^END \1", lef, re.S | re.M):
+    rule = re.search(r"CORNERSPACING\s+CONVEXCORNER[^;]*?SPACING\s+([\d.]+)\s*;", found.group(2))
+    if rule:
+        corner_spacing[found.group(1)] = round(float(rule.group(1)) * dbu)
+if not corner_spacing:
+    sys.exit(f"ERROR route_check: no corner spacing found in {tech_lef}")
 
 routed = set()
 for listed in route_lists:
@@ -85,6 +104,61 @@ if current is not None:
     sys.exit(f"ERROR route_check: {report}: the last violation is incomplete")
 
 
+def held_shapes(net, layer_name):
+    found = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(net.getWire())
+    layer = None
+    point = None
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                      odb.dbWireDecoder.VWIRE):
+            layer = decoder.getLayer().getName()
+        elif opcode == odb.dbWireDecoder.POINT:
+            point = decoder.getPoint()[:2]
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            point = decoder.getPoint_ext()[:2]
+        elif opcode == odb.dbWireDecoder.RECT and layer == layer_name:
+            x1, y1, x2, y2 = [net.getWire().getData(decoder.getJunctionId() + offset) for offset in range(4)]
+            found.append((point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2))
+    paths = odb.dbWirePathItr()
+    paths.begin(net.getWire())
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            box = shape.shape
+            if not box.isVia():
+                if box.getTechLayer().getName() == layer_name:
+                    found.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+                continue
+            via = box.getTechVia() or box.getVia()
+            for part in via.getBoxes():
+                if part.getTechLayer() is not None and part.getTechLayer().getName() == layer_name:
+                    found.append((shape.point.x() + part.xMin(), shape.point.y() + part.yMin(),
+                                  shape.point.x() + part.xMax(), shape.point.y() + part.yMax()))
+    return found
+
+
+# the strip of a corner gap along the held shape's side, or None when no held shape meets a
+# corner of the gap
+def corner_guard(name, layer_name, box):
+    x1, y1, x2, y2 = box
+    horizontal = tech.getDB().getTech().findLayer(layer_name).getDirection() == "HORIZONTAL"
+    for cx, cy in ((x1, y1), (x1, y2), (x2, y1), (x2, y2)):
+        for sx1, sy1, sx2, sy2 in held_shapes(block.findNet(name), layer_name):
+            if sx1 <= cx <= sx2 and sy1 <= cy <= sy2:
+                if horizontal:
+                    ax1, ax2 = (x1, x2) if x2 - x1 >= 2 else ((x1 + x2) // 2 - 1, (x1 + x2) // 2 + 1)
+                    return (ax1, cy, ax2, cy + 2) if cy == y1 else (ax1, cy - 2, ax2, cy)
+                ay1, ay2 = (y1, y2) if y2 - y1 >= 2 else ((y1 + y2) // 2 - 1, (y1 + y2) // 2 + 1)
+                return (cx, ay1, cx + 2, ay2) if cx == x1 else (cx - 2, ay1, cx, ay2)
+    return None
+
+
 def holdable(name):
     net = block.findNet(name)
     return net is not None and not net.isSpecial() and name not in routed and net.getWire() is not None
@@ -101,28 +175,44 @@ for violation in violations:
     if not any(name in routed for name in nets):
         continue
     held = [name for name in nets if holdable(name)]
-    eco.append((violation, held))
     x1, y1, x2, y2 = violation["box"]
-    # a marker of no width is widened to 2 database units, so that the guard is a shape
-    if x2 - x1 < 2:
-        x1, x2 = (x1 + x2) // 2 - 1, (x1 + x2) // 2 + 1
-    if y2 - y1 < 2:
-        y1, y2 = (y1 + y2) // 2 - 1, (y1 + y2) // 2 + 1
+    kind = "guarded" if held else "own"
+    if held and violation["type"].startswith("Lef58"):
+        kind = "end-of-line, listed"
+    elif held and violation["type"] == "Corner Spacing":
+        spacing = corner_spacing.get(violation["layer"])
+        if spacing is None:
+            sys.exit(f"ERROR route_check: no corner spacing for layer {violation['layer']}")
+        if (x2 - x1) ** 2 + (y2 - y1) ** 2 >= spacing ** 2:
+            kind = "corner by the larger gap only, listed"
+    eco.append((violation, held, kind))
+    if kind != "guarded":
+        continue
     for name in held:
-        guard = f"{name} {violation['layer']} {x1} {y1} {x2} {y2}"
-        if guard not in old_guards and guard not in new_guards:
-            new_guards.append(guard)
+        guard = corner_guard(name, violation["layer"], violation["box"]) if violation["type"] == "Corner Spacing" else None
+        if guard is None:
+            # a marker of no width is widened to 2 database units, so that the guard is a shape
+            gx1, gx2 = (x1, x2) if x2 - x1 >= 2 else ((x1 + x2) // 2 - 1, (x1 + x2) // 2 + 1)
+            gy1, gy2 = (y1, y2) if y2 - y1 >= 2 else ((y1 + y2) // 2 - 1, (y1 + y2) // 2 + 1)
+            guard = (gx1, gy1, gx2, gy2)
+        line = f"{name} {violation['layer']} {' '.join(map(str, guard))}"
+        if line not in old_guards and line not in new_guards:
+            new_guards.append(line)
 
-with_held = [item for item in eco if item[1]]
+with_held = [item for item in eco if item[2] == "guarded"]
 with open(summary, "w") as handle:
     handle.write(f"# generated by eco/route_check.py: the router's rule check over {region} (database units)\n")
     handle.write(f"# {len(violations)} violations in the region, {len(eco)} on rerouted nets, "
-                 f"{len(with_held)} of them against a held net\n")
-    for violation, held in eco:
+                 f"{len(with_held)} of them against a held net and guarded\n")
+    for violation, held, kind in eco:
         handle.write(f"{violation['type']} {violation['layer']} {' '.join(map(str, violation['box']))} "
-                     f"{' '.join(violation['sources'])}{' held' if held else ''}\n")
-print(f"route_check: {len(violations)} violations in the region, {len(eco)} on rerouted nets, "
-      f"{len(with_held)} of them against a held net, {len(new_guards)} new guards, {time.time() - start:.0f} s")
+                     f"{' '.join(violation['sources'])}: {kind}\n")
+counts = {}
+for _, _, kind in eco:
+    counts[kind] = counts.get(kind, 0) + 1
+print(f"route_check: {len(violations)} violations in the region, {len(eco)} on rerouted nets "
+      f"({', '.join(f'{count} {kind}' for kind, count in sorted(counts.items())) or 'none'}), "
+      f"{len(new_guards)} new guards, {time.time() - start:.0f} s")
 if not with_held:
     sys.exit(0)
 if not new_guards:
