@@ -51,12 +51,13 @@ ECO_LEFS = $(shell $(ORFS_ECO) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS
 ECO_RCX = $(shell $(ORFS_ECO) print-RCX_RULES 2>/dev/null | sed 's/^[^:]*: *//')
 BASE_VIEWS := $(CURDIR)/build/views/$(BASE_VARIANT)
 
-# A round routes the changed nets with every other net held, splices them in and runs the
-# router's rule check on the result. The first round stops early: a violation that is left after
-# it between a changed net and a held one is cleared by releasing the held net (status 3). A
-# violation that the rule check finds between a changed net and a held one, which the router did
-# not see, becomes a guard shape of the held net in the next round (status 4).
-ECO_FIRST_ITERATIONS := 20
+# A round routes nets with every other net held, splices them in and runs the router's rule
+# check on the result. A violation that is left after a round's routing between a routed net and
+# a held one is cleared by releasing the held net (status 3). A violation that the rule check
+# finds between a rerouted net and a held one, which the router did not see, becomes a guard
+# shape of the held net, and the next round routes only the rerouted nets of those violations,
+# from the database as it then stands (status 4). Every round stops after 20 iterations.
+ECO_ROUTE_ITERATIONS := 20
 ECO_ROUNDS := 1 2 3 4 5 6
 
 # patch cones, placement, scan and the input hold cells
@@ -80,30 +81,34 @@ $(ECO_RESULTS)/eco_placed.odb: $(ECO_RESULTS)/eco_place.inputs | $(BASE_RESULTS)
 # rule check, in rounds
 $(ECO_RESULTS)/eco_routed.odb: $(ECO_RESULTS)/eco_route.inputs $(ECO_RESULTS)/eco_placed.odb
 	rm -f $(ECO_RESULTS)/eco_released_nets.txt $(ECO_RESULTS)/eco_route_drc.rpt $(ECO_RESULTS)/eco_route_guards.txt \
-	  $(ECO_RESULTS)/eco_route_check.rpt $(ECO_RESULTS)/eco_route_check.txt $@.new
+	  $(ECO_RESULTS)/eco_route_check.rpt $(ECO_RESULTS)/eco_route_check.txt $(ECO_RESULTS)/eco_route_again.txt \
+	  $(ECO_RESULTS)/eco_round.def $(ECO_RESULTS)/eco_round.odb $@.new
+	def=$(ECO_RESULTS)/eco_placed.def; into=$(ECO_RESULTS)/eco_placed.odb; nets=$(ECO_RESULTS)/eco_route_nets.txt; \
 	for round in $(ECO_ROUNDS); do \
 	  status=0; \
-	  ECO_LEFS="$(ECO_LEFS)" ECO_DEF=$(ECO_RESULTS)/eco_placed.def ECO_ROUTE_NETS=$(ECO_RESULTS)/eco_route_nets.txt \
+	  ECO_LEFS="$(ECO_LEFS)" ECO_DEF=$$def ECO_ROUTE_NETS=$$nets \
 	    ECO_RELEASED_NETS=$(ECO_RESULTS)/eco_released_nets.txt ECO_ROUTE_DRC=$(ECO_RESULTS)/eco_route_drc.rpt \
 	    ECO_ROUTE_GUARDS=$(ECO_RESULTS)/eco_route_guards.txt \
 	    ECO_ROUTED_ODB=$(ECO_RESULTS)/eco_held_route.odb ECO_THREADS=$(ECO_THREADS) \
-	    ECO_ROUTE_ITERATIONS=$$(test $$round = 1 && echo $(ECO_FIRST_ITERATIONS) || echo 64) \
-	    ECO_ROUTE_SETUP="$$(cat eco/route_setup.tcl)" \
+	    ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_SETUP="$$(cat eco/route_setup.tcl)" \
 	    $(ECO_PYTHON) eco/held_route.py > $(ECO_LOGS)/eco_3_route_$$round.log 2>&1 || status=$$?; \
 	  grep '^held_route\|ERROR' $(ECO_LOGS)/eco_3_route_$$round.log; \
 	  test $$status = 3 && continue; \
 	  test $$status = 0 || break; \
-	  ECO_SPLICE_INTO=$(ECO_RESULTS)/eco_placed.odb ECO_ROUTED_ODB=$(ECO_RESULTS)/eco_held_route.odb \
-	    ECO_ROUTE_NETS="$(ECO_RESULTS)/eco_route_nets.txt $$(ls $(ECO_RESULTS)/eco_released_nets.txt 2>/dev/null)" \
+	  ECO_SPLICE_INTO=$$into ECO_ROUTED_ODB=$(ECO_RESULTS)/eco_held_route.odb \
+	    ECO_ROUTE_NETS="$$nets $$(ls $(ECO_RESULTS)/eco_released_nets.txt 2>/dev/null)" \
 	    ECO_SPLICED_ODB=$@.new $(ECO_PYTHON) eco/splice.py > $(ECO_LOGS)/eco_4_splice_$$round.log 2>&1 || status=$$?; \
 	  grep '^splice\|ERROR' $(ECO_LOGS)/eco_4_splice_$$round.log; \
 	  test $$status = 0 || break; \
 	  ECO_CHECK_DB=$@.new ECO_ROUTE_NETS="$(ECO_RESULTS)/eco_route_nets.txt $$(ls $(ECO_RESULTS)/eco_released_nets.txt 2>/dev/null)" \
 	    ECO_ROUTE_CHECK_RPT=$(ECO_RESULTS)/eco_route_check.rpt ECO_ROUTE_CHECK_SUMMARY=$(ECO_RESULTS)/eco_route_check.txt \
-	    ECO_ROUTE_GUARDS=$(ECO_RESULTS)/eco_route_guards.txt ECO_THREADS=$(ECO_THREADS) \
+	    ECO_ROUTE_GUARDS=$(ECO_RESULTS)/eco_route_guards.txt ECO_ROUTE_AGAIN=$(ECO_RESULTS)/eco_route_again.txt \
+	    ECO_ROUND_DEF=$(ECO_RESULTS)/eco_round.def ECO_THREADS=$(ECO_THREADS) \
 	    ECO_TECH_LEF=$(firstword $(ECO_LEFS)) $(ECO_PYTHON) eco/route_check.py > $(ECO_LOGS)/eco_4_check_$$round.log 2>&1 || status=$$?; \
 	  grep '^route_check\|ERROR' $(ECO_LOGS)/eco_4_check_$$round.log; \
 	  test $$status = 4 || break; \
+	  cp $@.new $(ECO_RESULTS)/eco_round.odb; \
+	  def=$(ECO_RESULTS)/eco_round.def; into=$(ECO_RESULTS)/eco_round.odb; nets=$(ECO_RESULTS)/eco_route_again.txt; \
 	done; test $$status = 0
 	python3 -c 'import json, os, sys; changes = json.load(open(sys.argv[1])); \
 	  changes["released"] = open(sys.argv[2]).read().split() if os.path.exists(sys.argv[2]) else []; \
