@@ -33,8 +33,20 @@ changes:
    that no M2 wire crosses where the new cells land, legalizes with every start cell
    ``LOCKED``, fills the gaps again, and writes the list of nets whose pins changed.
 2. ``eco/held_route.py`` reads the DEF, turns every other net, clock nets included, into
-   special wiring with its shapes, and routes the changed nets alone; ``eco/splice.py``
-   copies their wiring into the placed database and fails unless every shape matches.
+   special wiring with its shapes and patches, and routes the changed nets alone;
+   ``eco/splice.py`` copies their wiring into the placed database and fails unless every
+   shape matches. ``eco/route_check.py`` then runs the router's own rule check
+   (``drt::check_drc``) on the spliced database, where every net is plain wiring again, over
+   the region of the rerouted nets. The router checks only plain spacing against special
+   wiring, so a corner or spacing violation between a rerouted net and a held one shows only
+   here; each becomes a guard shape of the held net (a strip of 2 database units along the
+   held corner's side, or the whole marker for other kinds), and the next round routes only
+   the rerouted nets of those violations (both nets of a violation between two rerouted
+   nets), with every other net held as the spliced database has it, up to six rounds of 20
+   router iterations. A violation left in a round's routing against a held net releases that
+   net into the next round. The stage fails if a guarded kind of violation is left. The
+   router's end-of-line readings and corners that only its larger-gap reading counts are
+   listed in ``eco_route_check.txt``, not guarded.
 3. ``eco/check.tcl`` extracts the start and the ECO database in sessions of their own and
    reads hold at the fast corner in both modes and setup at the slow corner against the
    start database in the same reading; ``scripts/clock_tree_report.tcl`` runs in both modes
@@ -221,8 +233,31 @@ Failures on the way
   1095 flops, inverting, where release 1.0 has 1094, non-inverting). The script numbers the
   chains by line of the chain list, whose first line is a comment; only the message is
   wrong, and it is left so for the running second ECO layout and listed here.
+  The message now prints the chain's own number (commit ``8070491``).
 * ``make eco-signoff`` then ran the project's own checks on the first layout; their results
   are in the section Own checks.
+* The second layout's DRC markers (section Second ECO run) had two causes. The held-net
+  routing built each held net's special wiring from the path iterator, which leaves patches
+  out, so the router did not see 114,623 patches; the M4 spacing markers lay against such
+  patches. And the router checks only plain spacing against special wiring: its own rule check
+  (``drt::check_drc``) over the ECO region found 392 violations on the spliced second layout,
+  against 223 on release 1.0 in the same box, the difference mostly corner spacing on M2 and
+  M3 between a rerouted net and a held one, while on the routing session's database, with
+  the held nets special, it found 18. The patches are now held too, and
+  ``eco/route_check.py`` runs that rule check after every splice. On the second layout it
+  exits 4 (153 violations against held nets), the failing case that it was seen to catch.
+* Guards the size of the whole marker (third layout, first attempt): the second round left 9
+  to 15 router violations where a rerouted net's pin access on a cell met the guard of a held
+  net on the neighbouring pin of the same cell (``_099981_`` pins A2 and B, ``_096498_`` B1
+  and B2, ``_092511_``/``_092510_``), and ran its 64 iterations for an hour; it would have
+  released three held nets. Guards are now strips of 2 database units along the held
+  corner's side.
+* Thin guards with a full reroute of all nets in each round (second attempt): round 2 again
+  stuck on the same three pins (6 to 10 violations for 64 iterations, 62 minutes), released
+  ``_045677_``, ``_048343_`` and ``_051577_``, and round 3, which routed all 537 nets again,
+  cleared those but met 39 new corner violations against other held nets. The run was
+  stopped. Later rounds now route only the nets of the guarded violations, with all others
+  held as they stand, and every round stops after 20 iterations.
 
 Second ECO run
 --------------
@@ -258,6 +293,72 @@ wiring, or a repair round on the markers with the held nets released), and ``rou
 
 The run of ``make`` (views, its own sign-off with ``--record``, the own checks) had not ended
 at the stop, so the record rows, ``--release`` and the own checks on this layout are open.
+
+Third ECO run
+-------------
+
+With the held patches and the routing check of commits ``8070491``, ``9a7c939`` and
+``8433c99``, ``make eco-signoff FLOW_VARIANT=rel SIGNOFF_ARGS=--record`` ran again in the
+fresh clone of run ``rel``, from the ECO's placement (the same 381 cells added, 11 removed,
+534 nets to route). Its routing rounds, from the stage's logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Routed
+     - Router
+     - Rule check on the spliced database
+   * - 1
+     - 534 nets, every other net held, 114,623 held patches
+     - 0 violations after 20 iterations, 701 s
+     - 619 violations in the region, 130 on rerouted nets: 121 against a held net (corner
+       spacing, M2 and M3), guarded; 9 on rerouted nets alone (router end-of-line and
+       spacing readings on ``eco_syntax_net_65`` and ``eco_syntax_net_4``, one corner between
+       two rerouted nets), listed
+   * - 2
+     - 96 nets of the guarded violations, 121 guards, all else held as round 1 left it
+     - 7 violations left after 20 iterations (1,431 s), at pins beside a held net's pin on
+       the same cell; 4 held nets released: ``_008968_``, ``_043025_``, ``_045697_``,
+       ``_048343_``
+     - not run (the round released nets)
+   * - 3
+     - the 96 nets and the 4 released ones
+     - 0 violations, 620 s
+     - 544 violations in the region, 55 on rerouted nets: 33 against a held net, guarded
+       (154 guards in all); 22 counted as the rerouted nets' own: 8 on one net each, and 14
+       corners between two rerouted nets, one of which the round held (below)
+   * - 4
+     - the 28 nets of the guarded violations and the 4 released ones (31 with the overlap)
+     - 7 violations left after 20 iterations (963 s), again at pins beside a held pin; 4 more
+       held nets released: ``_005490_``, ``_030040_``, ``_030131_``, ``_045541_``
+     - not run
+   * - 5
+     - 35 nets
+     - not ended at the stop
+     -
+
+The run did not converge before the stop: each round that routes nets again meets new
+corners against held nets, and at pins where a changed net's access sits beside a held net's
+pin on the same cell the guards leave no legal access, so the round releases the neighbour.
+After four rounds 8 held nets had been released, so the sign-off would count about 553 nets
+rerouted against the goal of 546. The stage had not written its database, and no later stage,
+view or sign-off ran on this layout.
+
+Two faults of the method as run were found on the way and are fixed in later commits, not in
+this run:
+
+* from round 2 on, the rerouted nets that a round does not route again are held as special
+  wiring too, so a violation between one of them and a rerouted net is as invisible to the
+  router as one against any other held net; ``eco/route_check.py`` (commit ``8433c99``)
+  counted such a violation as the rerouted net's own and let it pass. Since commit
+  ``f225032`` both nets route again, and such a violation left after the last round fails the
+  stage. On round 1's splice the fixed check gives 121 guarded violations, 8 of the nets'
+  own and one corner between two rerouted nets that reads 40 nm or more on the diagonal
+  (listed).
+* the held-pin cases need another remedy than a guard: the rerouted net's own access (its
+  stub and patch at the pin) moved or reshaped on the spliced database, or the neighbour
+  rerouted with a goal that counts it. Neither was made.
 
 Own checks on the first layout
 ------------------------------

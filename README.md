@@ -197,12 +197,19 @@ was traced to the ECO scripts or the configuration (`runs/eco/syntax.rst`):
   counts 546 nets rerouted, the 11 nets of the swept gates included, against a bound of 535;
   both fixed in `signoff/vdp_eco.toml` (commit `1a9678f`)
 
-A second ECO layout with those fixes was built in the fresh clone of run `rel`; its sign-off
-had not ended at the stop, but `electrical`, `frozen`, `lvs` and `slack` passed there and
-`drc` failed on 63 corner-to-corner and 4 M4 spacing markers in the ECO region, between the
-routed ECO nets and the held ones (`runs/eco/syntax.rst`, section Second ECO run). No
-release 1.1 figure is signed off. Its own targets are in `signoff/vdp_eco.toml`; the first layout's
-figures against them are in `runs/eco/syntax.rst`.
+A second ECO layout with those fixes was built in the fresh clone of run `rel`. Its partial
+sign-off passed `electrical`, `frozen`, `lvs` and `slack`, and `drc` failed on 59
+corner-to-corner and 4 M4 spacing markers in the ECO region, between the routed ECO nets and
+the held ones (`runs/eco/syntax.rst`, section Second ECO run). Two causes were found: the held
+nets' patches were left out of the wiring that the router saw, and the router checks only
+plain spacing against special wiring, not corner and end-of-line spacing. The ECO stage now
+holds the patches and runs the router's own rule check on every spliced result; a violation
+against a held net becomes a guard shape of that net and the nets involved route again
+(`eco/route_check.py`, seen to fail on the second layout with 153 such violations).
+
+A third ECO layout with that routing check was being routed at the stop (`runs/eco/syntax.rst`,
+section Third ECO run); no release 1.1 figure is signed off. Its own targets are in
+`signoff/vdp_eco.toml`; the first layout's figures against them are in `runs/eco/syntax.rst`.
 
 The shift-mode hold that a plain OpenSTA session reads from the release 1.0 hand-off views
 with the kit's Liberty (+2.06 ps, under the 10 ps margin) is closed in the first ECO layout:
@@ -212,9 +219,15 @@ the sign-off's figure, and +11.57 ps on the first ECO layout).
 
 Open for release 1.1:
 
-* the spacing markers between routed and held nets in the second ECO layout (above)
-* its sign-off, `signoff run signoff/vdp_eco.toml --release`, its record in
-  `runs/signoff.csv` and a `make signoff` from a fresh clone through the ECO
+* a routed ECO layout clean under the routing check, and its sign-off,
+  `signoff run signoff/vdp_eco.toml --release`, its record in `runs/signoff.csv` and a
+  `make signoff` from a fresh clone through the ECO
+* nets rerouted: at some start cells a changed pin's access sits beside a held net's pin
+  access on the same cell, and with the guards no route of the changed net clears the corner
+  spacing, so the routing releases the held neighbour (8 after four rounds of the third
+  layout, which had not converged). The sign-off would then count about 553 nets rerouted
+  against the goal of 546, which stays as set; the goal fails unless the changed nets' pin
+  access is reshaped without rerouting the neighbours, which was not made
 * the new detection gates read the CAVLC window flops directly; before the flavour swaps the
   first layout had 30 window endpoints under 0 ps of setup (worst -17.47 ps), which 135
   swaps recovered (+9.1 ps in the flow's reading), so the new logic is not kept off the
