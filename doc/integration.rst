@@ -26,8 +26,8 @@ rel   ``0f5391e``   ``8b2cb4c``     release 1.0 rebuilt in a fresh clone: SIGNOF
 ===== ============= =============== ===================================================
 
 Release 1.1 has no signed-off run yet: its first ECO layout on run ``rel``
-failed the sign-off, its second failed DRC, and its third was not finished
-(section Release 1.1).
+failed the sign-off, its second failed DRC, and its third failed in its routing
+stage (section Release 1.1).
 
 Hand-off views
 ==============
@@ -462,7 +462,7 @@ sign-off items (frozen, routing, drc, lvs, electrical, goals), each traced to
 the ECO scripts or configuration and fixed there (``runs/eco/syntax.rst``). A
 second layout with those fixes still failed DRC on spacing markers between the
 routed ECO nets and the held ones, which the ECO routing now checks and clears
-in rounds; a third layout was being routed that way at the last stop, so no
+in rounds; a third layout routed that way did not converge in six rounds, so no
 release 1.1 figure is signed off. The first layout's timing passed: setup
 +9.06 ps at the slow corner, hold +11.57 ps at the fast corner in both modes.
 The figures below are from that first layout and hold for it only.

@@ -334,19 +334,26 @@ fresh clone of run ``rel``, from the ECO's placement (the same 381 cells added, 
        held nets released: ``_005490_``, ``_030040_``, ``_030131_``, ``_045541_``
      - not run
    * - 5
-     - 35 nets
-     - not ended at the stop
-     -
+     - 35 nets (the 31 and the 4 newly released)
+     - 0 violations, 435 s
+     - 521 violations in the region, 32 on rerouted nets: 8 guarded, 24 the nets' own
+   * - 6
+     - 15 nets
+     - 0 violations, 334 s
+     - 516 violations in the region, 27 on rerouted nets: 2 guarded (corner spacing on M3,
+       ``net6699`` against ``net5044`` and ``net6283`` against ``eco_syntax_net_258``), 25
+       the nets' own (8 on one net each, 17 between two rerouted nets)
 
-The run did not converge before the stop: each round that routes nets again meets new
-corners against held nets, and at pins where a changed net's access sits beside a held net's
-pin on the same cell the guards leave no legal access, so the round releases the neighbour.
-After four rounds 8 held nets had been released, so the sign-off would count about 553 nets
-rerouted against the goal of 546. The stage had not written its database, and no later stage,
-view or sign-off ran on this layout.
+The stage failed, as it should with a guarded violation left after the sixth round: ``make``
+stopped at ``eco_routed.odb`` (``Error 1``), so no database, view or sign-off exists for this
+layout. The guarded violations fell from 121 to 33, 8 and 2 over the rounds that routed, but
+at pins where a changed net's access sits beside a held net's pin on the same cell the guards
+left no legal access twice, and those rounds released 8 held nets in all (164 guards stood at
+the end). With those the sign-off would count about 553 nets rerouted against the goal of
+546, which stays as set.
 
-Two faults of the method as run were found on the way and are fixed in later commits, not in
-this run:
+Two faults of the method as run were found on the way. The first is fixed in a later commit,
+not in this run; the second is open:
 
 * from round 2 on, the rerouted nets that a round does not route again are held as special
   wiring too, so a violation between one of them and a rerouted net is as invisible to the
@@ -356,6 +363,8 @@ this run:
   stage. On round 1's splice the fixed check gives 121 guarded violations, 8 of the nets'
   own and one corner between two rerouted nets that reads 40 nm or more on the diagonal
   (listed).
+  The 17 corners between two rerouted nets in round 6 are of that kind, and this run passed
+  over them; no DRC deck was run on them.
 * the held-pin cases need another remedy than a guard: the rerouted net's own access (its
   stub and patch at the pin) moved or reshaped on the spliced database, or the neighbour
   rerouted with a goal that counts it. Neither was made.

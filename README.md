@@ -207,8 +207,10 @@ holds the patches and runs the router's own rule check on every spliced result; 
 against a held net becomes a guard shape of that net and the nets involved route again
 (`eco/route_check.py`, seen to fail on the second layout with 153 such violations).
 
-A third ECO layout with that routing check was being routed at the stop (`runs/eco/syntax.rst`,
-section Third ECO run); no release 1.1 figure is signed off. Its own targets are in
+A third ECO layout with that routing check failed in its routing stage: after six rounds two
+corner violations against held nets were left (121, 33, 8, 2 over the rounds), and 8 held
+nets had been released at pins beside a changed pin (`runs/eco/syntax.rst`, section Third
+ECO run). No database or sign-off exists for it, and no release 1.1 figure is signed off. Its own targets are in
 `signoff/vdp_eco.toml`; the first layout's figures against them are in `runs/eco/syntax.rst`.
 
 The shift-mode hold that a plain OpenSTA session reads from the release 1.0 hand-off views
@@ -224,8 +226,8 @@ Open for release 1.1:
   `make signoff` from a fresh clone through the ECO
 * nets rerouted: at some start cells a changed pin's access sits beside a held net's pin
   access on the same cell, and with the guards no route of the changed net clears the corner
-  spacing, so the routing releases the held neighbour (8 after four rounds of the third
-  layout, which had not converged). The sign-off would then count about 553 nets rerouted
+  spacing, so the routing releases the held neighbour (8 in the third layout, whose routing
+  did not converge in six rounds). The sign-off would then count about 553 nets rerouted
   against the goal of 546, which stays as set; the goal fails unless the changed nets' pin
   access is reshaped without rerouting the neighbours, which was not made
 * the new detection gates read the CAVLC window flops directly; before the flavour swaps the
