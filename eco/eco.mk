@@ -78,29 +78,34 @@ $(ECO_RESULTS)/eco_placed.odb: $(ECO_RESULTS)/eco_place.inputs | $(BASE_RESULTS)
 	mv $@.new $@
 
 # held-net routing of the changed nets, their wiring spliced into the placed database, and the
-# rule check, in rounds
+# rule check, in rounds; within a round, an attempt that stops on a pin without access holds that
+# pin's net as special wiring and starts again (at most ECO_ACCESS_RETRIES times in all)
+ECO_ACCESS_RETRIES := 6
 $(ECO_RESULTS)/eco_routed.odb: $(ECO_RESULTS)/eco_route.inputs $(ECO_RESULTS)/eco_placed.odb
-	rm -f $(ECO_RESULTS)/eco_released_nets.txt $(ECO_RESULTS)/eco_route_drc.rpt $(ECO_RESULTS)/eco_route_guards.txt \
+	rm -f $(ECO_RESULTS)/eco_special_nets.txt $(ECO_RESULTS)/eco_route_drc.rpt $(ECO_RESULTS)/eco_route_guards.txt \
 	  $(ECO_RESULTS)/eco_route_check.rpt $(ECO_RESULTS)/eco_route_check.txt $(ECO_RESULTS)/eco_route_again.txt \
 	  $(ECO_RESULTS)/eco_round.def $(ECO_RESULTS)/eco_round.odb $@.new
 	def=$(ECO_RESULTS)/eco_placed.def; into=$(ECO_RESULTS)/eco_placed.odb; nets=$(ECO_RESULTS)/eco_route_nets.txt; \
+	retries=0; \
 	for round in $(ECO_ROUNDS); do \
-	  status=0; \
-	  ECO_LEFS="$(ECO_LEFS)" ECO_DEF=$$def ECO_ROUTE_NETS=$$nets \
-	    ECO_RELEASED_NETS=$(ECO_RESULTS)/eco_released_nets.txt ECO_ROUTE_DRC=$(ECO_RESULTS)/eco_route_drc.rpt \
-	    ECO_ROUTE_GUARDS=$(ECO_RESULTS)/eco_route_guards.txt \
-	    ECO_ROUTED_ODB=$(ECO_RESULTS)/eco_held_route.odb ECO_THREADS=$(ECO_THREADS) \
-	    ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_SETUP="$$(cat eco/route_setup.tcl)" \
-	    $(ECO_PYTHON) eco/held_route.py > $(ECO_LOGS)/eco_3_route_$$round.log 2>&1 || status=$$?; \
-	  grep '^held_route\|ERROR' $(ECO_LOGS)/eco_3_route_$$round.log; \
-	  test $$status = 3 && continue; \
+	  status=5; attempt=0; \
+	  while [ $$status = 5 ]; do \
+	    attempt=$$((attempt + 1)); status=0; log=$(ECO_LOGS)/eco_3_route_$${round}_$$attempt.log; \
+	    ECO_LEFS="$(ECO_LEFS)" ECO_DEF=$$def ECO_ROUTE_NETS=$$nets ECO_ROUTE_LOG=$$log \
+	      ECO_SPECIAL_NETS=$(ECO_RESULTS)/eco_special_nets.txt ECO_ROUTE_DRC=$(ECO_RESULTS)/eco_route_drc.rpt \
+	      ECO_ROUTE_GUARDS=$(ECO_RESULTS)/eco_route_guards.txt \
+	      ECO_ROUTED_ODB=$(ECO_RESULTS)/eco_held_route.odb ECO_THREADS=$(ECO_THREADS) \
+	      ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_SETUP="$$(cat eco/route_setup.tcl)" \
+	      $(ECO_PYTHON) eco/held_route.py > $$log 2>&1 || status=$$?; \
+	    grep '^held_route\|ERROR' $$log; \
+	    if [ $$status = 5 ]; then retries=$$((retries + 1)); test $$retries -le $(ECO_ACCESS_RETRIES) || status=1; fi; \
+	  done; \
 	  test $$status = 0 || break; \
-	  ECO_SPLICE_INTO=$$into ECO_ROUTED_ODB=$(ECO_RESULTS)/eco_held_route.odb \
-	    ECO_ROUTE_NETS="$$nets $$(ls $(ECO_RESULTS)/eco_released_nets.txt 2>/dev/null)" \
+	  ECO_SPLICE_INTO=$$into ECO_ROUTED_ODB=$(ECO_RESULTS)/eco_held_route.odb ECO_ROUTE_NETS=$$nets \
 	    ECO_SPLICED_ODB=$@.new $(ECO_PYTHON) eco/splice.py > $(ECO_LOGS)/eco_4_splice_$$round.log 2>&1 || status=$$?; \
 	  grep '^splice\|ERROR' $(ECO_LOGS)/eco_4_splice_$$round.log; \
 	  test $$status = 0 || break; \
-	  ECO_CHECK_DB=$@.new ECO_ROUTE_NETS="$(ECO_RESULTS)/eco_route_nets.txt $$(ls $(ECO_RESULTS)/eco_released_nets.txt 2>/dev/null)" \
+	  ECO_CHECK_DB=$@.new ECO_ROUTE_NETS=$(ECO_RESULTS)/eco_route_nets.txt \
 	    ECO_ROUTE_CHECK_RPT=$(ECO_RESULTS)/eco_route_check.rpt ECO_ROUTE_CHECK_SUMMARY=$(ECO_RESULTS)/eco_route_check.txt \
 	    ECO_ROUTE_GUARDS=$(ECO_RESULTS)/eco_route_guards.txt ECO_ROUTE_AGAIN=$(ECO_RESULTS)/eco_route_again.txt \
 	    ECO_ROUND_DEF=$(ECO_RESULTS)/eco_round.def ECO_THREADS=$(ECO_THREADS) \
@@ -111,9 +116,9 @@ $(ECO_RESULTS)/eco_routed.odb: $(ECO_RESULTS)/eco_route.inputs $(ECO_RESULTS)/ec
 	  def=$(ECO_RESULTS)/eco_round.def; into=$(ECO_RESULTS)/eco_round.odb; nets=$(ECO_RESULTS)/eco_route_again.txt; \
 	done; test $$status = 0
 	python3 -c 'import json, os, sys; changes = json.load(open(sys.argv[1])); \
-	  changes["released"] = open(sys.argv[2]).read().split() if os.path.exists(sys.argv[2]) else []; \
+	  changes["special"] = open(sys.argv[2]).read().split() if os.path.exists(sys.argv[2]) else []; \
 	  json.dump(changes, open(sys.argv[3], "w"), indent=1)' \
-	  $(ECO_RESULTS)/eco_changes_placed.json $(ECO_RESULTS)/eco_released_nets.txt $(ECO_RESULTS)/eco_changes.json
+	  $(ECO_RESULTS)/eco_changes_placed.json $(ECO_RESULTS)/eco_special_nets.txt $(ECO_RESULTS)/eco_changes.json
 	mv $@.new $@
 
 # the stage's own hold and setup check against the start database, and the clock tree report

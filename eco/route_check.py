@@ -76,37 +76,57 @@ if region is None:
 extra = int(margin_um * dbu)
 region = [region[0] - extra, region[1] - extra, region[2] + extra, region[3] + extra]
 
+# the region in tiles of its own, checked one after another, since one check over the whole
+# region holds about 25 GB; the tiles overlap by the margin, and a violation that two tiles
+# report is counted once
+design.evalTclString(f"set_thread_count {threads}")
+tiles = int(os.environ.get("ECO_CHECK_TILES", "2"))
+step_x = (region[2] - region[0] + tiles - 1) // tiles
+step_y = (region[3] - region[1] + tiles - 1) // tiles
 if os.path.exists(report):
     os.remove(report)
-design.evalTclString(f"set_thread_count {threads}")
-design.evalTclString(f"drt::check_drc -output_file {{{report}}} -box {{{' '.join(map(str, region))}}}")
-if not os.path.exists(report):
-    sys.exit("ERROR route_check: the rule check wrote no report")
-
-# violation type: T / srcs: net:A net:B ... / bbox = (x, y) - (x, y) on Layer L
 violations = []
-current = None
-with open(report) as handle:
-    for number, line in enumerate(handle, 1):
-        text = line.strip()
-        if not text:
-            continue
-        if text.startswith("violation type:"):
-            current = {"type": text.split(":", 1)[1].strip()}
-        elif text.startswith("srcs:") and current is not None:
-            current["sources"] = text.split(None, 1)[1].split() if len(text.split()) > 1 else []
-        elif text.startswith("bbox") and current is not None and "sources" in current:
-            found = re.fullmatch(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)", text)
-            if found is None:
-                sys.exit(f"ERROR route_check: {report}:{number}: unparsed line: {text}")
-            current["box"] = [round(float(value) * dbu) for value in found.groups()[:4]]
-            current["layer"] = found.group(5)
-            violations.append(current)
-            current = None
-        else:
-            sys.exit(f"ERROR route_check: {report}:{number}: unparsed line: {text}")
-if current is not None:
-    sys.exit(f"ERROR route_check: {report}: the last violation is incomplete")
+seen = set()
+for tile_x in range(tiles):
+    for tile_y in range(tiles):
+        box = [region[0] + tile_x * step_x - extra, region[1] + tile_y * step_y - extra,
+               min(region[2], region[0] + (tile_x + 1) * step_x) + extra,
+               min(region[3], region[1] + (tile_y + 1) * step_y) + extra]
+        part = f"{report}.{tile_x}{tile_y}"
+        if os.path.exists(part):
+            os.remove(part)
+        design.evalTclString(f"drt::check_drc -output_file {{{part}}} -box {{{' '.join(map(str, box))}}}")
+        if not os.path.exists(part):
+            sys.exit(f"ERROR route_check: the rule check wrote no report for tile {box}")
+        # violation type: T / srcs: net:A net:B ... / bbox = (x, y) - (x, y) on Layer L
+        current = None
+        with open(part) as handle, open(report, "a") as whole:
+            for number, line in enumerate(handle, 1):
+                whole.write(line)
+                text = line.strip()
+                if not text:
+                    continue
+                if text.startswith("violation type:"):
+                    current = {"type": text.split(":", 1)[1].strip()}
+                elif text.startswith("srcs:") and current is not None:
+                    current["sources"] = text.split(None, 1)[1].split() if len(text.split()) > 1 else []
+                elif text.startswith("bbox") and current is not None and "sources" in current:
+                    found = re.fullmatch(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)",
+                                         text)
+                    if found is None:
+                        sys.exit(f"ERROR route_check: {part}:{number}: unparsed line: {text}")
+                    current["box"] = [round(float(value) * dbu) for value in found.groups()[:4]]
+                    current["layer"] = found.group(5)
+                    key = (current["type"], tuple(current["sources"]), tuple(current["box"]), current["layer"])
+                    if key not in seen:
+                        seen.add(key)
+                        violations.append(current)
+                    current = None
+                else:
+                    sys.exit(f"ERROR route_check: {part}:{number}: unparsed line: {text}")
+        if current is not None:
+            sys.exit(f"ERROR route_check: {part}: the last violation is incomplete")
+        os.remove(part)
 
 
 def held_shapes(net, layer_name):
@@ -122,6 +142,11 @@ def held_shapes(net, layer_name):
         if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
                       odb.dbWireDecoder.VWIRE):
             layer = decoder.getLayer().getName()
+        elif opcode in (odb.dbWireDecoder.TECH_VIA, odb.dbWireDecoder.VIA):
+            # after a via the path stands on the via's other layer
+            via = decoder.getTechVia() if opcode == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
+            bottom, top = via.getBottomLayer().getName(), via.getTopLayer().getName()
+            layer = top if layer == bottom else bottom
         elif opcode == odb.dbWireDecoder.POINT:
             point = decoder.getPoint()[:2]
         elif opcode == odb.dbWireDecoder.POINT_EXT:
