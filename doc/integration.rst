@@ -25,9 +25,9 @@ rel   ``0f5391e``   ``8b2cb4c``     release 1.0 rebuilt in a fresh clone: SIGNOF
                                     28 checks, the record compared; figures equal r12's
 ===== ============= =============== ===================================================
 
-Release 1.1 has no signed-off run yet: its first ECO layout on run ``rel``
-failed the sign-off, its second failed DRC, and its third failed in its routing
-stage (section Release 1.1).
+Release 1.1 has no signed-off run yet: its fourth ECO layout on run ``rel``
+failed the sign-off on one corner-spacing marker in its routing, after three
+earlier layouts had failed (section Release 1.1).
 
 Hand-off views
 ==============
@@ -456,16 +456,18 @@ For the subsystem it changes:
   close the two paths that the kit's Liberty and the hand-off ``shift.sdc``
   read under the margin.
 
-Status: release 1.1 is not signed off yet. Its first ECO layout (variant
-``rel_syntax``, built from the release 1.0 layout of run ``rel``) failed six
-sign-off items (frozen, routing, drc, lvs, electrical, goals), each traced to
-the ECO scripts or configuration and fixed there (``runs/eco/syntax.rst``). A
-second layout with those fixes still failed DRC on spacing markers between the
-routed ECO nets and the held ones, which the ECO routing now checks and clears
-in rounds; a third layout routed that way did not converge in six rounds, so no
-release 1.1 figure is signed off. The first layout's timing passed: setup
-+9.06 ps at the slow corner, hold +11.57 ps at the fast corner in both modes.
-The figures below are from that first layout and hold for it only.
+Status: release 1.1 is not signed off yet. Its fourth ECO layout (variant
+``rel_syntax``, built from the release 1.0 layout of run ``rel`` at commit
+``5dbbeb2``) passed every sign-off check but ``routing``, which failed on one
+M3 corner-spacing marker between a rerouted net and a held one; its DRC, LVS,
+frozen and goal checks passed, with 545 nets rerouted and no cell moved. Its
+timing, as a failing layout's figures and not a release's: setup +8.38 ps at
+the slow corner, hold +11.57 ps at the fast corner in both modes, ``clk`` port
+registers within +21.4 ps of the mean, IR drop 2.52%, 50.01 mW on the
+workload (``runs/eco/syntax.rst``, section Fourth ECO run). The three layouts
+before it failed on causes in the ECO scripts and their routing, each fixed
+there. The shift-mode readings below are from the first layout and hold for
+it only.
 
 .. list-table:: Shift-mode hold at the fast corner from the hand-off views (ps)
    :header-rows: 1

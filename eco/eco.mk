@@ -109,7 +109,7 @@ $(ECO_RESULTS)/eco_routed.odb: $(ECO_RESULTS)/eco_route.inputs $(ECO_RESULTS)/ec
 	    ECO_ROUTE_CHECK_RPT=$(ECO_RESULTS)/eco_route_check.rpt ECO_ROUTE_CHECK_SUMMARY=$(ECO_RESULTS)/eco_route_check.txt \
 	    ECO_ROUTE_GUARDS=$(ECO_RESULTS)/eco_route_guards.txt ECO_ROUTE_AGAIN=$(ECO_RESULTS)/eco_route_again.txt \
 	    ECO_ROUND_DEF=$(ECO_RESULTS)/eco_round.def ECO_THREADS=$(ECO_THREADS) \
-	    ECO_TECH_LEF=$(firstword $(ECO_LEFS)) $(ECO_PYTHON) eco/route_check.py > $(ECO_LOGS)/eco_4_check_$$round.log 2>&1 || status=$$?; \
+	    $(ECO_PYTHON) eco/route_check.py > $(ECO_LOGS)/eco_4_check_$$round.log 2>&1 || status=$$?; \
 	  grep '^route_check\|ERROR' $(ECO_LOGS)/eco_4_check_$$round.log; \
 	  test $$status = 4 || break; \
 	  cp $@.new $(ECO_RESULTS)/eco_round.odb; \

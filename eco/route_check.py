@@ -15,9 +15,10 @@ from openroad import Design, Tech
 # Exit 0: none left; 4: guards, the nets to route again and the DEF written; 1: the check failed.
 #
 # A violation between two rerouted nets, which a later round may have held apart, routes both
-# again. Two kinds are listed and not acted on: the router's end-of-line readings (its Lef58 rules),
-# and corners that it reads as too close by the larger of the two gaps while the diagonal
-# distance meets the layer's corner spacing of the technology LEF.
+# again. The router's end-of-line readings (its Lef58 rules) are listed and not acted on. A corner
+# is acted on however far apart its diagonal is: the sign-off's routing check reads corners as
+# the router does (the fourth ECO layout failed it on one whose diagonal, 24.8 nm, met the LEF's
+# corner spacing).
 # A corner's guard is a strip two database units deep along the held shape's side, over the
 # gap's length along the track, so that a rerouted net may still end a few nanometres further on
 # or take a neighbouring track; any other violation's guard is its whole marker.
@@ -30,7 +31,6 @@ summary = os.environ["ECO_ROUTE_CHECK_SUMMARY"]
 again_file = os.environ["ECO_ROUTE_AGAIN"]
 round_def = os.environ["ECO_ROUND_DEF"]
 threads = int(os.environ.get("ECO_THREADS", "4"))
-tech_lef = os.environ["ECO_TECH_LEF"]
 margin_um = 2.0
 
 start = time.time()
@@ -39,17 +39,6 @@ design = Design(tech)
 design.readDb(database)
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
-
-# the convex corner spacing of each layer, from the technology LEF's LEF58_CORNERSPACING
-corner_spacing = {}
-with open(tech_lef) as handle:
-    lef = handle.read()
-for found in re.finditer(r"^LAYER (\S+)(.*?)^END \1", lef, re.S | re.M):
-    rule = re.search(r"CORNERSPACING\s+CONVEXCORNER[^;]*?SPACING\s+([\d.]+)\s*;", found.group(2))
-    if rule:
-        corner_spacing[found.group(1)] = round(float(rule.group(1)) * dbu)
-if not corner_spacing:
-    sys.exit(f"ERROR route_check: no corner spacing found in {tech_lef}")
 
 routed = set()
 for listed in route_lists:
@@ -212,12 +201,6 @@ for violation in violations:
     kind = "guarded" if held else "between rerouted nets" if len(rerouted) > 1 else "own"
     if kind != "own" and violation["type"].startswith("Lef58"):
         kind = "end-of-line, listed"
-    elif kind != "own" and violation["type"] == "Corner Spacing":
-        spacing = corner_spacing.get(violation["layer"])
-        if spacing is None:
-            sys.exit(f"ERROR route_check: no corner spacing for layer {violation['layer']}")
-        if (x2 - x1) ** 2 + (y2 - y1) ** 2 >= spacing ** 2:
-            kind = "corner by the larger gap only, listed"
     eco.append((violation, held, kind))
     if kind not in ("guarded", "between rerouted nets"):
         continue

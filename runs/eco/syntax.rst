@@ -32,21 +32,26 @@ changes:
    hold cells of finding 2 (``eco/shift_hold.tcl``), takes out only the fillers and decaps
    that no M2 wire crosses where the new cells land, legalizes with every start cell
    ``LOCKED``, fills the gaps again, and writes the list of nets whose pins changed.
-2. ``eco/held_route.py`` reads the DEF, turns every other net, clock nets included, into
-   special wiring with its shapes and patches, and routes the changed nets alone;
-   ``eco/splice.py`` copies their wiring into the placed database and fails unless every
-   shape matches. ``eco/route_check.py`` then runs the router's own rule check
-   (``drt::check_drc``) on the spliced database, where every net is plain wiring again, over
-   the region of the rerouted nets. The router checks only plain spacing against special
-   wiring, so a corner or spacing violation between a rerouted net and a held one shows only
-   here; each becomes a guard shape of the held net (a strip of 2 database units along the
-   held corner's side, or the whole marker for other kinds), and the next round routes only
-   the rerouted nets of those violations (both nets of a violation between two rerouted
-   nets), with every other net held as the spliced database has it, up to six rounds of 20
-   router iterations. A violation left in a round's routing against a held net releases that
-   net into the next round. The stage fails if a guarded kind of violation is left. The
-   router's end-of-line readings and corners that only its larger-gap reading counts are
-   listed in ``eco_route_check.txt``, not guarded.
+2. ``eco/held_route.py`` routes the changed nets alone in a session read from the DEF, and
+   only their wires leave it: ``eco/splice.py`` copies them into the placed database and fails
+   unless every shape matches, so no held net is written again. In the session, every held
+   net with a shape within 1 um of a changed net's route guide keeps its wiring as routed
+   wiring typed ``FIXED`` (in a copy of the DEF), which the router never rips up and checks the
+   routed nets against with every rule, corner and end-of-line spacing included; every other
+   held net, clock nets included, is special wiring with its shapes and patches, which the
+   router treats as fixed shapes with plain spacing only. A net whose pin the router cannot
+   access (``DRT-1231``) is held as special wiring in a new attempt. ``eco/route_check.py``
+   then runs the router's own rule check (``drt::check_drc``) on the spliced database, where
+   every net is plain wiring again, over the region of the rerouted nets in 2 x 2 tiles. A
+   violation between a rerouted net and a held one, or between two rerouted nets, sends the
+   rerouted nets into another round (a violation against a held net also leaves a guard, an
+   obstruction of 2 database units along the held corner's side or the whole marker), with
+   every other net held as the spliced database has it, up to six rounds of 20 router
+   iterations. The stage fails if such a violation is left. The router's end-of-line
+   readings are listed in ``eco_route_check.txt``; a corner counts however large its
+   diagonal (until the fourth layout, corners whose diagonal met the LEF's corner spacing
+   were only listed). The first three ECO layouts were routed by earlier forms of this
+   sub-stage (below).
 3. ``eco/check.tcl`` extracts the start and the ECO database in sessions of their own and
    reads hold at the fast corner in both modes and setup at the slow corner against the
    start database in the same reading; ``scripts/clock_tree_report.tcl`` runs in both modes
@@ -178,7 +183,9 @@ The picture
 
 ``make eco-image`` draws every cell in grey and the macros dark, the new cells as red squares
 of 1.5 um (a cell is a few pixels wide at this scale) and the wires of the rerouted nets in
-blue, from the ECO's final database.
+blue, from the ECO's final database. The picture is of the fourth ECO layout (section Fourth
+ECO run), which failed the sign-off on one corner spacing; ``make eco-image FLOW_VARIANT=rel``
+drew it from that layout's ``6_final.odb``.
 
 Failures on the way
 -------------------
@@ -368,6 +375,97 @@ not in this run; the second is open:
 * the held-pin cases need another remedy than a guard: the rerouted net's own access (its
   stub and patch at the pin) moved or reshaped on the spliced database, or the neighbour
   rerouted with a goal that counts it. Neither was made.
+
+Fourth ECO run
+--------------
+
+The third run showed that a guard cannot stand in for the rules that the router does not
+check against special wiring. Commit ``5dbbeb2`` holds the nets near the change as routed
+wiring typed ``FIXED`` instead (method, item 2): the router then checks the routed nets
+against them with every rule and never rips one up, and only the changed nets' wires leave
+the session, so no held net is released or written again. The same commit tracks a held
+patch's layer across vias (the special-wiring copy and the rule check had put a patch after a
+via on the path's first layer) and runs the rule check in 2 x 2 tiles, since one check over
+the region had been stopped by the kernel for memory (25 GB) while another run shared the
+machine.
+
+A trial of that routing on the placed database of the third run (6 threads, in a scratch
+folder) gave 0 violations after four router iterations and none against a held net in the
+rule check. Two earlier trials on the way were stopped: one with every held net as ``FIXED``
+wiring stopped at ``DRT-1231`` (no pin access) on ``g_register[4].value_q[21]/D``, a pin of a
+held net far from the change, which is why far nets stay special wiring; one with the near
+nets as plain routed wiring (not ``FIXED``) left 9,475 violations after the first iteration,
+and its later iterations may rip up held nets, so it was not taken further.
+
+Then ``make eco-signoff FLOW_VARIANT=rel SIGNOFF_ARGS=--record`` ran in the fresh clone of run
+``rel`` at commit ``5dbbeb2`` (8 threads), from the ECO's placement: 381 cells added (the new
+flop and the 2 hold cells among them), 11 removed, 731 fillers taken out and 110 added, 534
+nets to route. Its routing, from the stage's logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Routed
+     - Router
+     - Rule check on the spliced database
+   * - 1
+     - 534 nets; 13,364 held nets within 1 um of their guides as ``FIXED`` wiring, 52,383
+       as special wiring, none for pin access
+     - violations 1,817, 33, 12 and 0 after iterations 0 to 3 (the first count includes
+       held-to-held readings), 2,008 s
+     - 520 violations in the region, 24 on rerouted nets, none against a held net or
+       between two rerouted nets: 20 on one rerouted net alone (end-of-line, spacing and
+       minimum-width readings on ``_007081_``, ``eco_syntax_net_4``, ``eco_syntax_net_64``,
+       ``_000901_``, ``_001196_`` and ``eco_syntax_net_123``, at patches that abut their own
+       wire), 1 end-of-line and 3 corners by the larger gap only, listed; 256 s
+
+The stage ended after the first round with 534 nets rerouted and no held net released.
+The in-stage check passed: hold +9.22 ps against +9.38 ps on the start database in its
+reading (``scan_in[0]`` to ``u_ref_fill.g_entry[0].word_q[1]/SI``, an untouched endpoint that
+lost 0.16 ps, inside the 0.5 ps allowed), the new logic's worst hold +29.96 ps, and 26 CAVLC
+endpoints under 0 ps of setup before the swaps (worst -2.83 ps at
+``u_cavlc.u_window.buffer_q[25]``), left to the flavour swap stage.
+
+The flavour swap stage then made 145 cells faster (setup -20.2 ps to +8.4 ps in its reading,
+hold +10.7 ps unchanged, no clock cell and no hold swap), and fill, the final report, the GDS
+and the views followed. The sign-off, ``signoff run signoff/vdp_eco.toml -D variant=rel -D
+eco=rel_syntax --record`` as ``make eco-signoff`` runs it, ended::
+
+    SIGNOFF FAIL vdp_eco (not signed off): 28 passed; failed: routing; not applicable: lock,
+    antenna, rebuilt, levels, record
+
+``signoff run ... --release --out build/signoff/vdp_eco_release``, started by hand on the same
+layout while the first ran, ended the same way, with ``record`` failing as well, since
+``runs/signoff.csv`` holds no row for ``vdp_eco`` (the first run's rows are not committed,
+because the run failed). What passed, from the first run's ``report.json``:
+
+* ``drc``: 0 markers in the judged rules (258 rules on 68 of the 340 windows; 21,637 markers
+  in the 18 rules that stock blocks also break, against 21,571 on release 1.0); ``lvs``,
+  ``electrical``, ``frozen`` (7 of 7) and ``goals`` (10 of 10)
+* ``frozen`` figures: cells_added 381, cells_removed 11, cells_resized 145, cells_moved 0,
+  nets_rerouted 545 (goal at most 546: the 534 routed nets and the 11 of the swept gates)
+* ``slack``: setup +8.38 ps at the slow corner (``g_imem[0]`` ``rd_out[48]`` to
+  ``u_core.u_permute/operand_a_q[2]``; release 1.0 +9.93 ps), hold +11.57 ps at the fast
+  corner in both modes (``u_ref_fill.g_entry[1].word_q[88]`` to ``g_ref[1]`` ``wd_in[88]``;
+  release 1.0 +11.31 ps)
+* ``clocks``: clock-pin slew 28.5 ps at the typical corner, ``clk`` port registers +21.4 ps
+  from the mean at the slow corner (``u_pixel_fifo.px_data[108]``), ``reg_clk`` +5.9 ps
+* ``ir``: 2.52% on VDD and 2.33% on VSS; ``power``: 50.01 mW on the workload at the typical
+  corner
+* ``equiv``, ``rtl``, ``gatesim``, ``bench``, ``coverage``, ``mutants`` (control survivor 111
+  only), ``faults`` (6 of 6) and every other check
+
+``routing`` failed on one item, ``rules/Corner_Spacing/M3``: ``_005562_`` (rerouted) and
+``_044462_`` (held) at (85.815, 118.309) um. The routing check had listed that corner and not
+acted on it, as one that only the router's larger-gap reading counts (gaps of 18 and 17 nm,
+24.8 nm on the diagonal). The sign-off's routing check reads corners as the router does, so
+that exemption was wrong. Since the next commit every corner against a held net is guarded and
+routed again; on this layout's routed database the check now exits 4 with 3 such corners
+(``_005556_``, ``_005562_`` and ``eco_syntax_net_302`` to route again), the one above and two
+that the sign-off's sampled routing tiles did not cover. No layout was routed with that check
+before the stop, so release 1.1 has no signed-off layout. The stage's figures above are those
+of this failing layout and are not a sign-off.
 
 Own checks on the first layout
 ------------------------------

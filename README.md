@@ -170,48 +170,40 @@ outline, pins, pin order, placement and clock tree kept. For the integrator:
 
 * the register map gains `STATUS` bit 3; no port, pin, pin order or outline changes
 * the views are rebuilt from the ECO database into `build/views/FLOW_VARIANT_syntax/`, with
-  the same files as release 1.0; the netlist has 381 more cells and 11 fewer, and chain 2
-  one more flop (`u_cavlc.syntax_error_q`, after `u_core.mbox[3]`)
+  the same files as release 1.0; the netlist has 381 more cells and 11 fewer, 145 cells of
+  another threshold flavour, and chain 2 one more flop (`u_cavlc.syntax_error_q`, after `u_core.mbox[3]`)
 * `doc/integration.rst` gives these changes and the readings of shift mode; the signed-off
   figures of release 1.1 are open
 
-Status of release 1.1: **not signed off**. The first ECO layout, variant `rel_syntax` built
-on a copy of the release 1.0 layout of run `rel` (below) with the ECO scripts of commit
-`4785af5`, was signed off with `signoff/vdp_eco.toml`: `SIGNOFF FAIL vdp_eco: 24 passed;
-failed: frozen, routing, drc, lvs, electrical, goals`. Slack (setup +9.06 ps at the slow
-corner, hold +11.57 ps at the fast corner in both modes), clocks, equivalence, gate-level
-simulation, bench, coverage, mutants, power, IR drop and the six faults passed. Each failure
-was traced to the ECO scripts or the configuration (`runs/eco/syntax.rst`):
+Status of release 1.1: **not signed off**. The fourth ECO layout, built by `make eco-signoff
+FLOW_VARIANT=rel SIGNOFF_ARGS=--record` at commit `5dbbeb2` in the fresh clone of run `rel`
+(below), ended `SIGNOFF FAIL vdp_eco: 28 passed; failed: routing` on a single corner-spacing
+marker on M3 between a rerouted net and a held one (`_005562_` and `_044462_` at 85.815,
+118.309 um). Every other check passed on it, DRC and LVS included, and so did the goals:
+381 cells added, 11 removed, 0 moved, 545 nets rerouted against the goal of 546 (the 534
+routed nets and the 11 of the swept gates, no held net released), setup +8.38 ps at the slow
+corner, hold +11.57 ps at the fast corner in both modes (`runs/eco/syntax.rst`, section
+Fourth ECO run). These are the figures of a failing layout, not of a signed-off release,
+and its record rows are not committed.
 
-* `electrical` port_buffers: the patch read `rst_n` and `reg_rst_n` on the port nets, because
-  the script passed the port's input cell only when it was a BUF, and those are HB3xp67; fixed
-  in `eco/functional.py` (commit `9acbb6d`)
-* `frozen` listed: three exception names (`FILLER*`, `DECAP*`, `ECO_SYNTAX_FILLER_*`) matched
-  no change, since the sign-off does not count fillers; removed (commit `9acbb6d`)
-* `lvs`, `drc` and `routing`: 1,648 patch shapes of the spliced nets were written as zero
-  boxes at the die's origin, which left them out of the GDS and left Min_Area markers in the
-  ECO region (its corner-spacing markers have another cause, below), and the splice's own
-  comparison left patches out; fixed in `eco/splice.py` (commit `b0d53a0`), whose comparison now finds 425 of 535
-  nets different on the first layout and none on the new splice
-* `goals`: one cell line named the other goal instead of a measured figure, and the sign-off
-  counts 546 nets rerouted, the 11 nets of the swept gates included, against a bound of 535;
-  both fixed in `signoff/vdp_eco.toml` (commit `1a9678f`)
+That layout's routing held every net within 1 um of the changed nets' route guides as routed
+wiring typed `FIXED` in the routing session, which the router never rips up and checks the
+new wires against with every rule, and the farther nets as special wiring; only the changed
+nets' wires were spliced into the database. This replaced the guards of the third layout,
+which had not converged and had released 8 held nets. The routing check after the splice had
+listed the failing corner without acting on it, as one that only the router's larger-gap
+reading counts; the sign-off reads corners the same way, so that exemption was removed, and on
+this layout the check now asks for a second round for three nets. No layout was routed with it
+before this commit.
 
-A second ECO layout with those fixes was built in the fresh clone of run `rel`. Its partial
-sign-off passed `electrical`, `frozen`, `lvs` and `slack`, and `drc` failed on 59
-corner-to-corner and 4 M4 spacing markers in the ECO region, between the routed ECO nets and
-the held ones (`runs/eco/syntax.rst`, section Second ECO run). Two causes were found: the held
-nets' patches were left out of the wiring that the router saw, and the router checks only
-plain spacing against special wiring, not corner and end-of-line spacing. The ECO stage now
-holds the patches and runs the router's own rule check on every spliced result; a violation
-against a held net becomes a guard shape of that net and the nets involved route again
-(`eco/route_check.py`, seen to fail on the second layout with 153 such violations).
-
-A third ECO layout with that routing check failed in its routing stage: after six rounds two
-corner violations against held nets were left (121, 33, 8, 2 over the rounds), and 8 held
-nets had been released at pins beside a changed pin (`runs/eco/syntax.rst`, section Third
-ECO run). No database or sign-off exists for it, and no release 1.1 figure is signed off. Its own targets are in
-`signoff/vdp_eco.toml`; the first layout's figures against them are in `runs/eco/syntax.rst`.
+Earlier layouts, all in `runs/eco/syntax.rst`: the first, on the release 1.0 layout of run
+`rel` with the ECO scripts of `4785af5`, failed frozen, routing, drc, lvs, electrical and
+goals on causes in the scripts and configuration, fixed in `9acbb6d`, `b0d53a0` and
+`1a9678f`; the second failed DRC on 59 corner-to-corner and 4 M4 spacing markers between the
+routed ECO nets and the held ones, because the held nets' patches were left out of the wiring
+that the router saw and the router checks only plain spacing against special wiring; the
+third, with guards from the router's own rule check, failed in its routing stage with 2 corner
+violations left after six rounds and 8 held nets released.
 
 The shift-mode hold that a plain OpenSTA session reads from the release 1.0 hand-off views
 with the kit's Liberty (+2.06 ps, under the 10 ps margin) is closed in the first ECO layout:
@@ -221,19 +213,16 @@ the sign-off's figure, and +11.57 ps on the first ECO layout).
 
 Open for release 1.1:
 
-* a routed ECO layout clean under the routing check, and its sign-off,
-  `signoff run signoff/vdp_eco.toml --release`, its record in `runs/signoff.csv` and a
-  `make signoff` from a fresh clone through the ECO
-* nets rerouted: at some start cells a changed pin's access sits beside a held net's pin
-  access on the same cell, and with the guards no route of the changed net clears the corner
-  spacing, so the routing releases the held neighbour (8 in the third layout, whose routing
-  did not converge in six rounds). The sign-off would then count about 553 nets rerouted
-  against the goal of 546, which stays as set; the goal fails unless the changed nets' pin
-  access is reshaped without rerouting the neighbours, which was not made
+* a routed ECO layout that the sign-off passes, `signoff run signoff/vdp_eco.toml --release`
+  on it, its record in `runs/signoff.csv`, and a `make signoff` from a fresh clone through the
+  ECO; the next run routes a second round for the three corners that the routing check now
+  names
 * the new detection gates read the CAVLC window flops directly; before the flavour swaps the
-  first layout had 30 window endpoints under 0 ps of setup (worst -17.47 ps), which 135
-  swaps recovered (+9.1 ps in the flow's reading), so the new logic is not kept off the
-  CAVLC unit's critical nets as the plan asked
+  fourth layout had 26 window endpoints under 0 ps of setup (worst -2.83 ps), which 145
+  swaps recovered, so the new logic is not kept off the CAVLC unit's critical nets as the plan
+  asked
+* the exception counts and the chain table of release 1.1 in the design review wait for a
+  signed-off layout
 * bench gaps of the new function: the exact EX-cycle read timing is checked in the model
   only; a set and a clear in the same cycle cannot be seen at the ports; a `clvl` past
   TotalCoeff that reads 16 zero bits has no case
