@@ -178,13 +178,14 @@ $(ECO_VIEWS)/views.done: $(ECO_RESULTS)/6_final.gds $(VIEW_INPUTS)
 	cp flow/pixel_pin_order.txt $(ECO_VIEWS)/
 	touch $@
 
-# sign-off of the ECO with its own configuration, then the project's own checks on its layout
+# sign-off of the ECO with its own configuration, then the project's own checks on its layout; the
+# layout check reads the outline's synthesized area from release 1.0, whose floorplan the ECO keeps
 eco-signoff: eco-synth
 	$(MAKE) --no-print-directory eco eco-views
 	$(MAKE) --no-print-directory signoff-checks FLOW_VARIANT=$(ECO_VARIANT) RTL_DIR=$(CURDIR)/$(ECO_SRC)/rtl \
 	  SIGNOFF_CONFIG=signoff/vdp_eco.toml SIGNOFF_DEFINES="-D variant=$(BASE_VARIANT) -D eco=$(ECO_VARIANT)" \
 	  PERMUTE_RECORD=runs/eco/permute_paths.txt EXCEPTION_RECORD=runs/eco/exceptions.txt \
-	  EXTRA_CHECKS=eco-extra-checks BASE_VARIANT=$(BASE_VARIANT)
+	  EXTRA_CHECKS=eco-extra-checks BASE_VARIANT=$(BASE_VARIANT) SYNTH_AREA=$(BASE_RESULTS)/synth_area.mk
 
 # the ECO's own checks: release 1.0 against the patched RTL, and the hold of shift mode as an
 # integrator reads the hand-off views, first with the kit's Liberty and then matched to the sign-off

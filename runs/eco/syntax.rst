@@ -467,6 +467,26 @@ that the sign-off's sampled routing tiles did not cover. No layout was routed wi
 before the stop, so release 1.1 has no signed-off layout. The stage's figures above are those
 of this failing layout and are not a sign-off.
 
+``make eco-signoff``'s own checks on the fourth layout: the scan shift simulation of all
+eight chains (chain 2 1095 flops, inverting), the four-state reset run, the clock tree report
+in both modes at every corner, the Vt mix (SLVT 15.61% of cells), the permute paths, the
+exception report in both modes, the views read back, the equivalence of release 1.0 and the
+patched RTL (``eco/equivalence.sh``: only ``STATUS`` bit 3 differs) and both shift-hold
+readings (+12.38 ps plain, +11.57 ps matched) passed. The layout check failed: it could not
+open ``synth_area.mk`` of the ECO variant, which has no floorplan of its own. With release
+1.0's file (``make check-layout FLOW_VARIANT=rel_syntax CHECK_ODB=.../rel_syntax/6_final.odb
+SYNTH_AREA=.../rel/synth_area.mk``, run by hand afterwards) every item passed, 7,776 of 7,776
+scan flops on a chain among them; ``make eco-signoff`` passes release 1.0's file since the next
+commit. The records ``runs/eco/exceptions.txt`` and ``runs/eco/permute_paths.txt`` of this
+layout are not committed, since it failed the sign-off.
+
+A second routing round for the three corners, run by hand on this layout's routed database
+with the scripts of the next commit (6 threads, in a scratch folder: the check's DEF, guards and
+list of three nets), ended with 0 router violations after two iterations (36, 0; 1,799 s, most of
+it pin access), and the rule check on the spliced result found none against a held net or
+between rerouted nets (517 in the region, 21 on rerouted nets: 20 of one net alone and 1
+end-of-line, listed). That result went through no later stage and no sign-off.
+
 Own checks on the first layout
 ------------------------------
 

@@ -216,7 +216,11 @@ Open for release 1.1:
 * a routed ECO layout that the sign-off passes, `signoff run signoff/vdp_eco.toml --release`
   on it, its record in `runs/signoff.csv`, and a `make signoff` from a fresh clone through the
   ECO; the next run routes a second round for the three corners that the routing check now
-  names
+  names (a trial of that round by hand on the fourth layout's routed database left none, and
+  went through no later stage)
+* the project's layout check failed on the fourth layout only because `make eco-signoff` gave
+  it the ECO variant's synthesized-area file, which does not exist; run by hand with release
+  1.0's file it passed, and `make eco-signoff` now passes that file
 * the new detection gates read the CAVLC window flops directly; before the flavour swaps the
   fourth layout had 26 window endpoints under 0 ps of setup (worst -2.83 ps), which 145
   swaps recovered, so the new logic is not kept off the CAVLC unit's critical nets as the plan
