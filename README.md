@@ -193,8 +193,8 @@ nets' wires were spliced into the database. This replaced the guards of the thir
 which had not converged and had released 8 held nets. The routing check after the splice had
 listed the failing corner without acting on it, as one that only the router's larger-gap
 reading counts; the sign-off reads corners the same way, so that exemption was removed, and on
-this layout the check now asks for a second round for three nets. No layout was routed with it
-before this commit.
+this layout the check now asks for a second round for three nets. No layout has gone through
+the ECO stages with that check yet.
 
 Earlier layouts, all in `runs/eco/syntax.rst`: the first, on the release 1.0 layout of run
 `rel` with the ECO scripts of `4785af5`, failed frozen, routing, drc, lvs, electrical and
@@ -209,7 +209,8 @@ The shift-mode hold that a plain OpenSTA session reads from the release 1.0 hand
 with the kit's Liberty (+2.06 ps, under the 10 ps margin) is closed in the first ECO layout:
 +12.38 ps in the same reading (`eco/plain_shift_hold.tcl`). `doc/integration.rst` gives the
 reading that matches the sign-off (`eco/matched_shift_hold.tcl`: +11.31 ps on release 1.0,
-the sign-off's figure, and +11.57 ps on the first ECO layout).
+the sign-off's figure, and +11.57 ps on the first ECO layout). On the fourth layout,
+`make eco-signoff` read the same two figures again: +12.38 ps and +11.57 ps.
 
 Open for release 1.1:
 
