@@ -1,8 +1,8 @@
 # Timing of the routed ECO inside its stage, before the flavour swaps, read against the start
 # database in the same reading: worst hold at the fast corner in both modes, which fails the
 # stage, and worst setup at the slow corner in func, which is reported for the swap stage. Each
-# design is extracted in a session of its own, and each mode and corner is a session of its own. Shift mode reads Liberty copies without the clock gate's SE
-# condition, as the sign-off times it.
+# design is extracted in a session of its own, and each mode and corner is a session of its own.
+# Shift mode reads Liberty copies without the clock gate's SE condition, as the sign-off times it.
 #
 # The port budgets hang on a reference register that the constraints choose in each session.
 # A single-corner session chooses another one than the sign-off, whose sessions hold several
