@@ -372,4 +372,7 @@ is part of the specification, the interface document or the ECO stage.
      - low
      - The exception report and the scan shift are run on the ECO
        database, and the counts are given for release 1.1.
-     - the ECO's exception report and scan shift run
+     - the ECO's exception report and scan shift run on the release 1.1
+       layout (``make eco-signoff``); the counts in the specification,
+       section Timing exceptions, and the chain table of the integration
+       notes, section Scan

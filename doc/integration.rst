@@ -15,19 +15,33 @@ the layout commit by ``make signoff``, which also ran the project's own checks
 on it (the clock tree report and the scan shift simulation). The sign-off
 commit records the sign-off command's run on the same database.
 
-===== ============= =============== ===================================================
-Run   Layout commit Sign-off commit Sign-off
-===== ============= =============== ===================================================
-r12   ``d9444cc``   ``d9444cc``     SIGNOFF PASS, 28 checks and the record written,
-                                    ``func`` and ``shift`` at the slow, typical and
-                                    fast corners; the release run SIGNOFF PASS, 29
-rel   ``0f5391e``   ``8b2cb4c``     release 1.0 rebuilt in a fresh clone: SIGNOFF PASS,
-                                    28 checks, the record compared; figures equal r12's
-===== ============= =============== ===================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 60
 
-Release 1.1 has no signed-off run yet: its fourth ECO layout on run ``rel``
-failed the sign-off on one corner-spacing marker in its routing, after three
-earlier layouts had failed (section Release 1.1).
+   * - Run
+     - Layout commit
+     - Sign-off commit
+     - Sign-off
+   * - r12
+     - ``d9444cc``
+     - ``d9444cc``
+     - SIGNOFF PASS, 28 checks and the record written, ``func`` and ``shift``
+       at the slow, typical and fast corners; the release run SIGNOFF PASS, 29
+   * - rel
+     - ``0f5391e``
+     - ``8b2cb4c``, ``bcf87b8``
+     - release 1.0 rebuilt in a fresh clone: SIGNOFF PASS, 28 checks, the
+       record compared, figures equal r12's; at ``bcf87b8`` again SIGNOFF
+       PASS, 27 checks and the record written
+   * - ``rel_syntax``
+     - ``bcf87b8``
+     - ``bcf87b8``
+     - release 1.1, the ECO on the layout of run ``rel``: SIGNOFF PASS, 29
+       checks and the record written; the release run SIGNOFF PASS, 30
+
+Figures of release 1.0 name run r12 (or ``rel``, where they are equal), and those
+of release 1.1 the run ``rel_syntax`` (section Release 1.1).
 
 Hand-off views
 ==============
@@ -367,20 +381,21 @@ order after the first global placement (specification, section Scan and clock
 gating), so their lengths and order belong to the layout. The order is in the
 netlist, and ``flow/scan_stitch.tcl`` lists it in ``scan_chains.txt`` in the
 run's results folder. The polarity below is what the scan shift simulation of
-the run's final netlist saw at each ``scan_out``.
+the run's final netlist saw at each ``scan_out``, for release 1.0 (run r12) and release 1.1
+(the ECO layout ``rel_syntax``).
 
-===== =========== ========= ===================
-Chain Clock       r12 flops r12 at ``scan_out``
-===== =========== ========= ===================
-0     ``clk``     1094      non-inverting
-1     ``clk``     1093      inverting
-2     ``clk``     1094      non-inverting
-3     ``clk``     1093      inverting
-4     ``clk``     1094      non-inverting
-5     ``clk``     1093      inverting
-6     ``clk``     1093      inverting
-7     ``reg_clk`` 121       inverting
-===== =========== ========= ===================
+===== =========== ========= =================== ========= ===================
+Chain Clock       1.0 flops 1.0 at ``scan_out`` 1.1 flops 1.1 at ``scan_out``
+===== =========== ========= =================== ========= ===================
+0     ``clk``     1094      non-inverting       1094      non-inverting
+1     ``clk``     1093      inverting           1093      inverting
+2     ``clk``     1094      non-inverting       1095      inverting
+3     ``clk``     1093      inverting           1093      inverting
+4     ``clk``     1094      non-inverting       1094      non-inverting
+5     ``clk``     1093      inverting           1093      inverting
+6     ``clk``     1093      inverting           1093      inverting
+7     ``reg_clk`` 121       inverting           121       inverting
+===== =========== ========= =================== ========= ===================
 
 Estimates
 =========
@@ -447,43 +462,92 @@ For the subsystem it changes:
 * the views, rebuilt from the ECO database by ``make eco-views`` (or ``make
   signoff``) into ``build/views/<variant>_syntax/``, with the same files as
   release 1.0;
-* scan chain 2, which gains the flop ``u_cavlc.syntax_error_q`` after
-  ``u_core.mbox[3]``: 1095 flops, so the chain now inverts from
-  ``scan_in[2]`` to ``scan_out[2]`` (the scan shift simulation of the first
-  ECO layout's netlist saw 1095 flops, inverting); the other chains are
-  unchanged;
+* scan chain 2, which gains the flop ``u_cavlc.syntax_error`` of the netlist
+  (``syntax_error_q`` in the RTL) after ``u_core.mbox[3]``: 1095 flops, so the
+  chain now inverts from ``scan_in[2]`` to ``scan_out[2]`` (the scan shift
+  simulation of the release 1.1 netlist saw 1095 flops, inverting); the other
+  chains are unchanged;
 * two hold cells at the inputs behind ``reg_rst_n`` and ``rf_valid``, which
   close the two paths that the kit's Liberty and the hand-off ``shift.sdc``
   read under the margin.
 
-Status: release 1.1 is not signed off yet. Its fourth ECO layout (variant
-``rel_syntax``, built from the release 1.0 layout of run ``rel`` at commit
-``5dbbeb2``) passed every sign-off check but ``routing``, which failed on one
-M3 corner-spacing marker between a rerouted net and a held one; its DRC, LVS,
-frozen and goal checks passed, with 545 nets rerouted and no cell moved. Its
-timing, as a failing layout's figures and not a release's: setup +8.38 ps at
-the slow corner, hold +11.57 ps at the fast corner in both modes, ``clk`` port
-registers within +21.4 ps of the mean, IR drop 2.52%, 50.01 mW on the
-workload (``runs/eco/syntax.rst``, section Fourth ECO run). The three layouts
-before it failed on causes in the ECO scripts and their routing, each fixed
-there. The shift-mode readings below are from the first layout and hold for
-it only.
+Release 1.1 is signed off. Its layout is the fifth ECO layout (variant
+``rel_syntax``), built at commit ``bcf87b8`` on the release 1.0 layout of run
+``rel``, and ``signoff run signoff/vdp_eco.toml`` on it ended ``SIGNOFF PASS
+vdp_eco``, also with ``--release``. Its sign-off figures, next to release 1.0's
+(run ``rel``, equal to r12's):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+     - Limit
+   * - setup, ``func``, slow / typical / fast (ps)
+     - +9.9 / +228.7 / +321.9
+     - +8.4 / +227.6 / +321.9
+     - 0
+   * - hold, both modes, slow / typical / fast (ps)
+     - +32.9 / +22.0 / +11.3
+     - +28.6 / +18.4 / +11.6
+     - 10 at the fast corner
+   * - setup, ``shift``, slow (ps)
+     - +3356.0
+     - +3344.3
+     - 0
+   * - ``clk`` latest sink, skew, slow (ps)
+     - 329.6, 68.4
+     - 329.9, 67.9
+     - 350, 80
+   * - ``clk`` mean register arrival, slow / typical / fast (ps)
+     - 278.6 / 210.3 / 171.1
+     - 279.3 / 210.8 / 171.5
+     - reported
+   * - ``clk`` port registers from the mean, slow (ps)
+     - +27.6
+     - +27.3
+     - 30
+   * - ``reg_clk`` port registers from the mean, slow (ps)
+     - +9.5
+     - +9.5
+     - 30
+   * - IR drop, VDD / VSS
+     - 2.52% / 2.33%
+     - 2.52% / 2.33%
+     - 3%
+   * - power on the workload, typical corner (mW)
+     - 49.99
+     - 50.01
+     - reported
+   * - placed cells
+     - 65,234
+     - 65,604
+     - 100,000
+
+The worst setup path of release 1.1 is the same as release 1.0's, from
+``g_imem[0].u_imem.u_macro/rd_out[48]`` to ``u_core.u_permute/operand_a_q[2]``,
+an estimate like every path through an SRAM. The worst hold path at the fast
+corner is ``scan_in[0]`` to the scan input of ``u_ref_fill.g_entry[0].word_q[1]``
+in both modes, as in release 1.0. The SRAM figures are estimates as described
+under Estimates.
 
 .. list-table:: Shift-mode hold at the fast corner from the hand-off views (ps)
    :header-rows: 1
 
    * - Reading
      - Release 1.0 (run ``rel``)
-     - First ECO layout (``rel_syntax``)
+     - Release 1.1
    * - kit Liberty, hand-off ``shift.sdc`` (``eco/plain_shift_hold.tcl``)
      - +2.06, ``reg_rst_n`` to ``u_reg_reset_to_core.stage1_q``
      - +12.38, ``u_ref_fill.pointer_q[6]`` to ``g_ref[1]`` ``addr_in[5]``
    * - matched to the sign-off (``eco/matched_shift_hold.tcl``)
      - +11.31, ``scan_in[0]`` to ``u_ref_fill.g_entry[0].word_q[1]``
-     - +11.57, ``u_ref_fill.g_entry[1].word_q[88]`` to ``g_ref[1]``
-       ``wd_in[88]``
+     - +11.56, the same path
 
-The sign-off's reference registers of the first ECO layout in ``shift`` are
-``u_xform.g_column[2].lower[3]$_DFF_P_/CLK`` for ``clk`` and
-``u_reg_bridge.reg_rdata[8]$_DFFE_PP_/CLK`` for ``reg_clk``; a rebuilt layout
-gives its own, in the sign-off's ``timing/shift/FF/effective.sdc``.
+The sign-off's reference registers of release 1.1 in ``shift`` are
+``u_cavlc.g_level[15].level_q[0]$_DFF_P_/CLK`` for ``clk`` and
+``u_reg_bridge.reg_rdata[3]$_DFFE_PP_/CLK`` for ``reg_clk``; a rebuilt layout
+gives its own, in the sign-off's ``timing/shift/FF/effective.sdc``. The first
+ECO layout read the same two figures, +12.38 and +11.57 ps.

@@ -909,6 +909,14 @@ from clock to clock.
 The sums over the path exceptions, 382 in ``func`` and 4040 in ``shift``, make up the 4422
 excepted endpoints of the sign-off record.
 
+Release 1.1 changes no exception and no reason. Its exception report on the ECO layout
+(``runs/eco/exceptions.txt``) counts 12 pins under the reset synchronizer bypass in each mode,
+because patch gates of the new bit's reset term read ``scan_mode``, and 7776 scan-flop scan
+enables. The gate held by case analysis has 4 path ends for each reset-pin exception of
+``func``, and the reset pin against the other clock reaches 1969 ``clk`` endpoints in
+``shift``. The sums are 386 in ``func`` and 4042 in ``shift``, the 4428 excepted endpoints of
+the release 1.1 sign-off record.
+
 The layout flow reads ``func`` with ``scan_en`` left free (``SCAN_EN_FREE``) and times it
 against ``clk`` alone. Its paths into the ``reg_clk`` domain, to the ``SE`` pins of 121 flops
 and 12 clock gates, then fall under the bounds from ``clk`` to ``reg_clk``, so they are bounded

@@ -19,3 +19,4 @@ rel_syntax-1,release 1.1 patch (STATUS.SYNTAX),6_final,65604,192.5x160.4,48.0,9.
 rel_syntax-2,release 1.1 patch (STATUS.SYNTAX),6_final,65604,192.5x160.4,48.0,9.1,0.0,0,,,,,63,,second functional ECO on the rel layout with the splice electrical frozen and goal fixes: 534 nets routed with all others held and none released; 130 flavour swaps; partial sign-off (stopped): electrical frozen lvs slack passed; drc FAIL on 59 corner and 4 M4 spacing markers between routed and held nets (held patches left out; the router checks no corner or end-of-line spacing against special wiring)
 rel_syntax-3,release 1.1 patch (STATUS.SYNTAX),eco_route,,192.5x160.4,48.0,,,,,,,,,,third functional ECO on the rel layout with held patches and the router's rule check after each splice: six routing rounds (121 33 8 2 corner violations against held nets guarded; 8 held nets released at pins beside a changed pin); the stage failed with 2 left; no database written
 rel_syntax-4,release 1.1 patch (STATUS.SYNTAX),6_final,65604,192.5x160.4,48.0,8.4,0.0,0,,11.6,,,0,,fourth functional ECO on the rel layout at 5dbbeb2: 534 nets routed in one round with the held nets near them as FIXED wiring and the rest special; none released; 145 flavour swaps; SIGNOFF FAIL vdp_eco 28 passed; routing failed on one M3 corner spacing (_005562_ and _044462_) that the routing check had listed as a larger-gap reading; drc lvs frozen goals passed (545 nets rerouted)
+rel_syntax-5,release 1.1 patch (STATUS.SYNTAX),6_final,65604,192.5x160.4,48.0,8.4,0.0,0,,11.6,,,0,,fifth functional ECO on the rel layout at bcf87b8 (release 1.1): 534 nets routed in round 1 and 3 again in round 2 for the corners that the routing check guarded; none released; 145 flavour swaps; SIGNOFF PASS vdp_eco 29 passed and --release 30 passed; 545 nets rerouted 0 cells moved; every own check passed

@@ -3,8 +3,10 @@ Release 1.1: the STATUS.SYNTAX ECO
 
 Release 1.1 adds ``STATUS.SYNTAX`` as a functional ECO on the routed, signed-off layout of
 release 1.0. This record gives what the ECO stage did, what it was set to do before its
-first run, and what failed on the way. Unless a section names another run, its figures come
-from the first ECO layout: ``make eco FLOW_VARIANT=rel`` in the development checkout on a
+first run, and what failed on the way. The signed-off layout of release 1.1 is the fifth
+(section Fifth ECO run), and the tables of targets, timing, sign-off figures and new-logic
+paths below give its figures next to release 1.0's. Where a section names no run, its other
+figures come from the first ECO layout: ``make eco FLOW_VARIANT=rel`` in the development checkout on a
 copy of the release 1.0 layout that a fresh clone built as run ``rel`` (variant
 ``rel_syntax``), with the ECO scripts of commit ``4785af5``, then ``make eco-views`` and the
 sign-off with ``signoff/vdp_eco.toml`` and the project's own checks, as ``make eco-signoff``
@@ -67,7 +69,7 @@ Targets set before the first run, and the result
 
    * - Figure
      - Set before the first run
-     - Result
+     - Result, fifth (signed-off) layout
    * - cells of the patch cones
      - 379: 378 gates and the new flop (``eco/cone.py`` on the two syntheses)
      - 379 (``eco_changes.json``: 381 added less the two hold cells)
@@ -77,29 +79,31 @@ Targets set before the first run, and the result
        ``shift_hold11506`` (HB1xp67 L) at ``u_ref_fill.valid_q/D``
    * - cells moved
      - 0
-     - 0 in the stage (start cells ``LOCKED``)
+     - 0 (start cells ``LOCKED`` in the stage; the sign-off's ``cells_moved`` 0)
    * - cells removed
      - the dead gates of the changed input
      - 11 (``_092498_`` to ``_092508_``, the release 1.0 gates of the old STATUS bit 3
        read-data input), listed under the ``[frozen]`` exceptions
    * - nets rerouted
      - the nets whose pins change: 535 (the bound first written), then 546
-     - 535 routed, all in the first round, and no held net released; the sign-off counts 546,
-       the 11 output nets of the swept gates included
+     - 534 routed in the first round, 3 of them again in the second, no held net released;
+       the sign-off counts 545, the 11 output nets of the swept gates included
    * - fillers and decaps
      - those under the new cells
-     - 728 taken out, 106 own fillers added in the gaps
+     - 731 taken out, 110 own fillers added in the gaps (first layout: 728 and 106)
 
 The cone and hold-cell goals were written before any ECO run. The nets-rerouted goal (535)
 was written after development runs had counted the nets that the ECO routes, and was raised
 to 546 after the first sign-off, which also counts the swept gates' nets.
 
-The sign-off's ``[frozen]`` figures of the first ECO layout against the start database
-(``signoff run signoff/vdp_eco.toml -D variant=rel -D eco=rel_syntax``): cells_added 381,
-cells_removed 11, cells_resized 135 (the flavour swaps), cells_moved 0, nets_rerouted 546.
-Its ``[frozen]`` items kept ports, pins, pin order, outline, placement (11 removals allowed
-by the exceptions) and clock tree (1 added sink allowed); the check failed only on three
-exception names that matched no change (below).
+The sign-off's ``[frozen]`` figures of the fifth ECO layout against the start database
+(``signoff run signoff/vdp_eco.toml -D variant=rel -D eco=rel_syntax --record``): cells_added
+381, cells_removed 11, cells_resized 145 (the flavour swaps), cells_moved 0, nets_rerouted
+545. Its ``[frozen]`` items kept ports, pins, pin order, outline, placement (11 removals
+allowed by the exceptions) and clock tree (1 added sink allowed), each with 0 changes beyond
+the exceptions and 0 exception names that match no change. On the first layout the same
+figures were 381, 11, 135, 0 and 546, and the check failed only on three exception names that
+matched no change (below).
 
 Timing before and after
 -----------------------
@@ -113,67 +117,101 @@ on the port paths, because the sign-off chooses the reference register over all 
 
    * - Figure
      - Release 1.0
-     - ECO, routed
+     - Fifth ECO layout, routed
+     - First ECO layout, routed
    * - hold, ``func``, fast
      - +9.38 (``scan_in[0]`` to ``u_ref_fill.g_entry[0].word_q[1]/SI``)
+     - +9.22 (same path)
      - +9.35 (same path)
    * - hold, ``shift``, fast
      - +9.38
+     - +9.22
      - +9.35
    * - setup, ``func``, slow
      - +9.93 (``g_imem[0]`` read data to ``u_core.u_permute/operand_a_q[2]``)
+     - -20.21 (``u_cavlc.u_window.buffer_q[91]`` to the enable of
+       ``u_cavlc.u_window.u_carry_gate.u_icg``), 26 endpoints under 0 ps, all in the
+       CAVLC window
      - -17.47 (``u_cavlc.u_window.buffer_q[84]`` to ``buffer_q[73]``), 30 endpoints under
        0 ps
 
 The flavour swap stage then read the routed ECO in the flow's own session
-(``5_2_eco.log``): setup -17.5 ps and hold +10.7 ps before; 135 cells faster in the first
-setup pass gave +9.1 ps setup with hold unchanged; no clock cell and no shift-mode hold swap
-was made (shift hold +9.2 ps in that session's reading).
+(``5_2_eco.log``). On the fifth layout: setup -20.2 ps and hold +10.7 ps before; 145 cells
+faster in the first setup pass gave +8.4 ps setup with hold unchanged; no clock cell and no
+hold swap was made. On the first layout: -17.5 ps, then 135 cells and +9.1 ps. The check's
+lines for endpoints that the start database does not list print the listing threshold
+(1.00 ps) as the start figure; those endpoints had more slack than that in release 1.0.
 
-.. list-table:: Sign-off figures, release 1.0 (run ``rel``) and the first ECO layout
+.. list-table:: Sign-off figures, release 1.0 (run ``rel``) and the ECO layouts
    :header-rows: 1
 
    * - Figure
      - Release 1.0
+     - Fifth ECO layout (release 1.1)
      - First ECO layout
    * - setup, ``func``, slow / typical / fast (ps)
      - +9.93 / +228.73 / +321.92
+     - +8.38 / +227.58 / +321.88
      - +9.06 / +228.25 / +322.04
    * - hold, ``func`` and ``shift``, slow / typical / fast (ps)
      - +32.91 / +21.99 / +11.31
+     - +28.65 / +18.38 / +11.56
      - +28.84 / +18.28 / +11.57
    * - setup, ``shift``, slow (ps)
      - +3355.97
+     - +3344.32
      - +3314.47
    * - placed cells, cell area
      - 65,234, 9,076.8 um2
      - 65,604, 9,107.1 um2
+     - 65,604, 9,107.1 um2
    * - wire length
      - 452,779 um
+     - 459,414 um
      - 459,502 um
    * - power at the typical corner, IR drop
      - 49.99 mW, 2.52% (17.7 mV)
      - 50.01 mW, 2.52% (17.7 mV)
+     - 50.01 mW, 2.52% (17.7 mV)
    * - router violations, DRC markers judged
+     - 0, 0
      - 0, 0
      - 1,127, 201 (the patch shapes, below)
 
 Worst paths through the new logic
 ---------------------------------
 
-From the in-stage check, ECO routed, before the swaps (``new_logic_*.rpt`` in the check's
-folder):
+From the in-stage check of the fifth layout, ECO routed, before the swaps
+(``new_logic_*.rpt`` in the check's folder). The new flop is ``u_cavlc.syntax_error`` in the
+netlist (``syntax_error_q`` in the RTL).
 
-============================== ======================================================== ========
-Reading                        Path                                                     Slack
-============================== ======================================================== ========
-hold, ``func``, fast           ``rf_valid`` to ``u_ref_fill.valid_q/D`` (hold cell)      +29.98
-hold, ``func``, fast           ``u_cavlc.syntax_error_q/QN`` to ``u_core.mbox[102]/SI``  +30.24
-hold, ``func``, fast           ``u_core.halted`` to ``u_cavlc.syntax_error_q/D``         +41.61
-hold, ``shift``, fast          ``reg_rst_n`` to ``u_reg_reset_to_core.stage1_q/D``       +35.51
-setup, ``func``, slow          ``u_cavlc.total_coeff_q[0]`` to ``syntax_error_q/D``      +135.62
-setup, ``func``, slow          ``u_reg_bridge.address_q[11]`` to ``core_read_data_q[3]/D`` +674.58
-============================== ======================================================== ========
+.. list-table::
+   :header-rows: 1
+
+   * - Reading
+     - Path
+     - Slack (ps)
+   * - hold, ``func``, fast
+     - ``u_cavlc.syntax_error/QN`` to ``u_core.mbox[102]/SI``
+     - +29.96
+   * - hold, ``func``, fast
+     - ``rf_valid`` to ``u_ref_fill.valid_q/D`` (hold cell)
+     - +30.45
+   * - hold, ``func``, fast
+     - ``u_core.halted`` to ``u_cavlc.syntax_error/D``
+     - +43.59
+   * - hold, ``shift``, fast
+     - ``reg_rst_n`` to ``u_reg_reset_to_core.stage1_q/D``
+     - +37.07
+   * - setup, ``func``, slow
+     - ``u_cavlc.total_coeff_q[0]`` to ``syntax_error/D``
+     - +120.03
+   * - setup, ``func``, slow
+     - ``u_reg_bridge.address_q[11]`` to ``core_read_data_q[3]/D``
+     - +670.60
+
+On the first layout the same paths read +30.24, +29.98, +41.61, +35.51, +135.62 and
++674.58 ps.
 
 
 The picture
@@ -183,9 +221,9 @@ The picture
 
 ``make eco-image`` draws every cell in grey and the macros dark, the new cells as red squares
 of 1.5 um (a cell is a few pixels wide at this scale) and the wires of the rerouted nets in
-blue, from the ECO's final database. The picture is of the fourth ECO layout (section Fourth
-ECO run), which failed the sign-off on one corner spacing; ``make eco-image FLOW_VARIANT=rel``
-drew it from that layout's ``6_final.odb``.
+blue, from the ECO's final database. The picture is of the fifth, signed-off ECO layout
+(section Fifth ECO run); ``make eco-image FLOW_VARIANT=rel`` drew it from that layout's
+``6_final.odb``.
 
 Failures on the way
 -------------------
@@ -424,8 +462,11 @@ The stage ended after the first round with 534 nets rerouted and no held net rel
 The in-stage check passed: hold +9.22 ps against +9.38 ps on the start database in its
 reading (``scan_in[0]`` to ``u_ref_fill.g_entry[0].word_q[1]/SI``, an untouched endpoint that
 lost 0.16 ps, inside the 0.5 ps allowed), the new logic's worst hold +29.96 ps, and 26 CAVLC
-endpoints under 0 ps of setup before the swaps (worst -2.83 ps at
-``u_cavlc.u_window.buffer_q[25]``), left to the flavour swap stage.
+endpoints under 0 ps of setup before the swaps, left to the flavour swap stage. This record
+first gave their worst as -2.83 ps at ``u_cavlc.u_window.buffer_q[25]``, which no kept log
+shows (the stage's log was overwritten by the fifth run). The fifth run, whose first round
+routed the same, read -20.21 ps at the enable of ``u_cavlc.u_window.u_carry_gate.u_icg``, and
+the swap stage's -20.2 ps below agrees with that.
 
 The flavour swap stage then made 145 cells faster (setup -20.2 ps to +8.4 ps in its reading,
 hold +10.7 ps unchanged, no clock cell and no hold swap), and fill, the final report, the GDS
@@ -464,7 +505,7 @@ that exemption was wrong. Since the next commit every corner against a held net 
 routed again; on this layout's routed database the check now exits 4 with 3 such corners
 (``_005556_``, ``_005562_`` and ``eco_syntax_net_302`` to route again), the one above and two
 that the sign-off's sampled routing tiles did not cover. No layout was routed with that check
-before the stop, so release 1.1 has no signed-off layout. The stage's figures above are those
+before that session's stop; the fifth layout was (section Fifth ECO run). The stage's figures above are those
 of this failing layout and are not a sign-off.
 
 ``make eco-signoff``'s own checks on the fourth layout: the scan shift simulation of all
@@ -486,6 +527,113 @@ list of three nets), ended with 0 router violations after two iterations (36, 0;
 it pin access), and the rule check on the spliced result found none against a held net or
 between rerouted nets (517 in the region, 21 on rerouted nets: 20 of one net alone and 1
 end-of-line, listed). That result went through no later stage and no sign-off.
+
+Fifth ECO run
+-------------
+
+The fifth layout is release 1.1. ``make eco-signoff FLOW_VARIANT=rel SIGNOFF_ARGS=--record``
+ran in the fresh clone of run ``rel``, fast-forwarded to commit ``bcf87b8`` (8 threads), from
+the ECO's placement, since the routing check had changed. The placement was the fourth's:
+381 cells added (the new flop and the 2 hold cells among them), 11 removed, 731 fillers taken
+out and 110 added, 534 nets to route. Its routing, from the stage's logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Routed
+     - Router
+     - Rule check on the spliced database
+   * - 1
+     - 534 nets; 13,364 held nets within 1 um of their guides as ``FIXED`` wiring, 52,383
+       as special wiring, none for pin access
+     - violations 1,817, 33, 12 and 0 after iterations 0 to 3, as in the fourth run; 1,778 s
+     - 520 violations in the region, 24 on rerouted nets: 3 corners against held nets,
+       guarded, with ``_005556_``, ``_005562_`` and ``eco_syntax_net_302`` to route again; 20
+       on one rerouted net alone and 1 end-of-line, listed; 231 s
+   * - 2
+     - 3 nets; 1,600 held nets as ``FIXED`` wiring, 64,678 as special wiring, 3 guards
+     - violations 36 and 0 after iterations 0 and 1; 1,061 s, most of it pin access
+     - 517 violations in the region, 21 on rerouted nets, none against a held net or between
+       rerouted nets: 20 on one net alone, 1 end-of-line, listed; 208 s
+
+The single-net readings are end-of-line, spacing and minimum-width markers at patches that
+abut their own wire on ``_007081_``, ``eco_syntax_net_4``, ``eco_syntax_net_64``,
+``_000901_``, ``_001196_`` and ``eco_syntax_net_123``, and the end-of-line one lies between
+``net5222`` (held) and ``eco_syntax_net_123`` on M4 (``eco_route_check.txt``). On this layout the sign-off's
+routing check reported 0 rule violations and its DRC deck 0 judged markers. The round ended as the hand trial on the fourth
+layout had, and no held net was released.
+
+The in-stage check passed: hold +9.22 ps at the fast corner in both modes against +9.38 ps on
+the start database (``scan_in[0]`` to ``u_ref_fill.g_entry[0].word_q[1]/SI``, untouched,
+0.16 ps lost against the 0.5 ps allowed), the clock tree report in both modes at every corner,
+and setup reported before the swaps: -20.21 ps, 26 CAVLC window endpoints under 0 ps. The
+flavour swap stage made 145 cells faster (-20.2 ps to +8.4 ps in its reading), and fill, the
+final report, the GDS and the views followed. The sign-off, ``signoff run
+signoff/vdp_eco.toml -D variant=rel -D eco=rel_syntax --record`` as ``make eco-signoff`` runs
+it, ended::
+
+    SIGNOFF PASS vdp_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+
+Lines from its checks::
+
+    PASS  frozen       7 of 7 items passed, 425 s
+    PASS  routing      6 of 6 items passed, 1208 s
+    PASS  drc          3 of 3 items passed, 1188 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 336 s
+    nets_rerouted: 545 (at most 546)
+    routing rules: 0 violations
+    deck: ran 258 rules; 21635 markers lie in 18 rules that stock blocks break too
+    hold/func/FF: 0.011556 ns, scan_in[0] to u_ref_fill.g_entry[0].word_q[1]$_DFF_P_/SI
+    setup/func/SS: 0.008377 ns, g_imem[0].u_imem.u_macro/rd_out[48] to
+      u_core.u_permute/operand_a_q[2]$_DFF_P_/D
+    port_skew/func/SS/clk: 0.021369 ns, u_pixel_fifo.px_data[108]$_DFF_P_/CLK
+
+``signoff run signoff/vdp_eco.toml -D variant=rel -D eco=rel_syntax --release --out
+build/signoff/vdp_eco_release``, started by hand in the same clone once the first run had
+written its rows to ``runs/signoff.csv``, ended ``SIGNOFF PASS vdp_eco: 30 passed; not
+applicable: lock, antenna, rebuilt, levels``, with ``record`` passing 24 of 24 items against
+those rows (28 minutes, while the own checks ran). The rows are committed with this record.
+
+Release 1.0 was signed off again in the same clone at the same commit, by ``make
+signoff-checks FLOW_VARIANT=rel SIGNOFF_ARGS=--record`` while the ECO's later stages ran:
+``SIGNOFF PASS vdp: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+faults, record``, its 20 figures written equal to the committed rows, and ``PASS signoff``
+with every own check passing. ``make signoff`` runs these two targets after ``finish`` and
+``views``, whose stages were up to date by the content of their inputs. No single ``make
+signoff`` ran from a fresh clone of one commit through both levels: the clone had built
+release 1.0 at ``0f5391e`` (README, section Release 1.0) and was fast-forwarded
+since, and a whole run takes about six and a half hours on this machine.
+
+``make eco-signoff``'s own checks on the fifth layout all passed, and it ended ``PASS
+signoff``:
+
+* scan shift simulation of the ECO netlist: all eight chains, chain 2 1095 flops, inverting
+  (release 1.0: 1094, non-inverting), the other seven as in release 1.0
+* four-state reset run of the patched RTL
+* clock tree report in both modes at every corner. ``clk`` at the slow corner: latest sink
+  329.9 ps (``u_core.u_permute/result[81]``), skew 67.9 ps, worst port register +27.3 ps from
+  the mean (``u_pixel_fifo.px_data[108]``); typical 250.1, 52.4 and +20.3 ps; fast 204.5,
+  44.1 and +16.6 ps. ``reg_clk`` port registers +9.5, +8.1 and +7.4 ps. Worst clock-pin slew
+  52.3 ps at the typical corner (limit 60)
+* Vt mix: SLVT 15.61% of cells (release 1.0: 15.27%), after the 145 swaps
+* permute paths (``runs/eco/permute_paths.txt``): worst +8.4 ps, the same path as release
+  1.0, 11.3% of delay in wire, no overflow
+* exception report in both modes (``runs/eco/exceptions.txt``): 12 pins held under the reset
+  synchronizer bypass (release 1.0: 8), where patch gates such as ``eco_syntax_4`` read
+  ``scan_mode`` for the new bit's reset term; 7,776 scan-enable pins; 386 endpoints covered in
+  ``func`` (382) and 4,042 in ``shift`` (4,040); no exception or reason changed
+* the views read back (``make read-views``), and the layout check with release 1.0's
+  synthesized area (7,776 of 7,776 scan flops on a chain)
+* equivalence of release 1.0 and the patched RTL (``eco/equivalence.sh``): 34,542 points
+  equal, only the ``STATUS`` read word's bit 3 differs, and 34,543 with ``SYNTAX`` tied to
+  0 or to 1; one register added, clocked by ungated ``clk``; ports unchanged
+* shift-mode hold from the hand-off views: +12.38 ps with the kit's Liberty and the hand-off
+  ``shift.sdc`` (``u_ref_fill.pointer_q[6]`` to ``g_ref[1]`` ``addr_in[5]``), +11.56 ps
+  matched to the sign-off (``scan_in[0]`` to ``u_ref_fill.g_entry[0].word_q[1]``), whose
+  reference registers in ``shift`` were ``u_cavlc.g_level[15].level_q[0]`` for ``clk`` and
+  ``u_reg_bridge.reg_rdata[3]`` for ``reg_clk``
 
 Own checks on the first layout
 ------------------------------

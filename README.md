@@ -55,9 +55,8 @@ the slow and fast corners.
 
 ## Status
 
-Release 1.0 is signed off; release 1.1 is not (section Release 1.1). The block is signed off
-as release 1.0. On the layout of r12 a whole `signoff run signoff/vdp.toml` ended
-`SIGNOFF PASS vdp: 28 passed`, in both modes (`func`, `shift`) at the slow, typical and fast corners. The block
+Release 1.0 and release 1.1 are signed off (section Release 1.1 for the second). On the
+layout of r12 a whole `signoff run signoff/vdp.toml` ended `SIGNOFF PASS vdp: 28 passed`, in both modes (`func`, `shift`) at the slow, typical and fast corners. The block
 is flat, so there is no hierarchy to time flat. The project's own checks in the same
 `make signoff` all passed: the scan shift simulation of all eight chains on the final netlist,
 the four-state reset run, the clock tree report in both modes at every corner, the Vt mix,
@@ -150,8 +149,8 @@ the record check passing against `runs/signoff.csv`, and `PASS signoff` with eve
 passing. Its setup (+9.93 ps), hold (+11.31 ps at the fast corner in both modes), power
 (49.99 mW), IR drop (2.52%) and cell counts (61,165 and 65,234) equal run r12's. The
 clone was fast-forwarded to later commits, which change only `eco/`, `signoff/vdp_eco.toml`
-and the documents, while those stages ran, and its ECO part was stopped for the reasons under
-Release 1.1.
+and the documents, and at commit `bcf87b8` it signed off release 1.0 again and built and
+signed off release 1.1 (section Release 1.1).
 
 ## Release 1.1
 
@@ -171,66 +170,85 @@ outline, pins, pin order, placement and clock tree kept. For the integrator:
 * the register map gains `STATUS` bit 3; no port, pin, pin order or outline changes
 * the views are rebuilt from the ECO database into `build/views/FLOW_VARIANT_syntax/`, with
   the same files as release 1.0; the netlist has 381 more cells and 11 fewer, 145 cells of
-  another threshold flavour, and chain 2 one more flop (`u_cavlc.syntax_error_q`, after `u_core.mbox[3]`)
-* `doc/integration.rst` gives these changes and the readings of shift mode; the signed-off
-  figures of release 1.1 are open
+  another threshold flavour, and chain 2 one more flop (`u_cavlc.syntax_error` in the
+  netlist, after `u_core.mbox[3]`), so that chain now has 1095 flops and inverts
+* `doc/integration.rst` gives these changes, the figures below and the readings of shift mode
 
-Status of release 1.1: **not signed off**. The fourth ECO layout, built by `make eco-signoff
-FLOW_VARIANT=rel SIGNOFF_ARGS=--record` at commit `5dbbeb2` in the fresh clone of run `rel`
-(below), ended `SIGNOFF FAIL vdp_eco: 28 passed; failed: routing` on a single corner-spacing
-marker on M3 between a rerouted net and a held one (`_005562_` and `_044462_` at 85.815,
-118.309 um). Every other check passed on it, DRC and LVS included, and so did the goals:
-381 cells added, 11 removed, 0 moved, 545 nets rerouted against the goal of 546 (the 534
-routed nets and the 11 of the swept gates, no held net released), setup +8.38 ps at the slow
-corner, hold +11.57 ps at the fast corner in both modes (`runs/eco/syntax.rst`, section
-Fourth ECO run). These are the figures of a failing layout, not of a signed-off release,
-and its record rows are not committed.
+Release 1.1 is the fifth ECO layout, variant `rel_syntax`, built at commit `bcf87b8` by `make
+eco-signoff FLOW_VARIANT=rel SIGNOFF_ARGS=--record` in the fresh clone of run `rel` (section
+Release 1.0) on that run's release 1.0 layout. Its sign-off ended `SIGNOFF PASS vdp_eco: 29
+passed; not applicable: lock, antenna, rebuilt, levels, record`, and every own check passed
+(`PASS signoff`): scan shift of all eight chains, four-state reset run, clock tree in both
+modes at every corner, Vt mix, permute paths (`runs/eco/permute_paths.txt`), exceptions
+(`runs/eco/exceptions.txt`), the views read back, the layout check, the equivalence of the
+two RTLs, and both readings of shift-mode hold from the hand-off views. `signoff run
+signoff/vdp_eco.toml -D variant=rel -D eco=rel_syntax --release` on the same layout ended
+`SIGNOFF PASS vdp_eco: 30 passed; not applicable: lock, antenna, rebuilt, levels`, its record
+check passing against the `vdp_eco` rows of `runs/signoff.csv`. In the same clone at the same
+commit, `make signoff-checks FLOW_VARIANT=rel SIGNOFF_ARGS=--record` signed off release 1.0
+again (`SIGNOFF PASS vdp: 27 passed`, its figures equal to the committed rows, `PASS signoff`).
 
-That layout's routing held every net within 1 um of the changed nets' route guides as routed
-wiring typed `FIXED` in the routing session, which the router never rips up and checks the
-new wires against with every rule, and the farther nets as special wiring; only the changed
-nets' wires were spliced into the database. This replaced the guards of the third layout,
-which had not converged and had released 8 held nets. The routing check after the splice had
-listed the failing corner without acting on it, as one that only the router's larger-gap
-reading counts; the sign-off reads corners the same way, so that exemption was removed, and on
-this layout the check now asks for a second round for three nets. No layout has gone through
-the ECO stages with that check yet.
+| Target | Requirement | Measured (release 1.1, `rel_syntax`) | Status |
+|---|---|---|---|
+| clk setup, slow corner | met at 1122 ps | +8.4 ps | met |
+| hold, every corner and mode | at least 10 ps, the integration margin | +11.6 ps at the fast corner in both modes (+28.6 slow, +18.4 typical) | met |
+| shift mode setup | met at 10000 ps | +3344 ps | met |
+| clk insertion delay, mean register arrival | reported for the subsystem | 279.3 ps slow, 210.8 typical, 171.5 fast | reported |
+| latest clk sink | at most 350 ps | 329.9 ps slow, 250.1 typical, 204.5 fast | met |
+| clk skew, SRAM pins included | at most 80 ps | 67.9 ps slow, 52.4 typical, 44.1 fast | met |
+| clk port registers against the mean | within 30 ps | +27.3 ps slow (`u_pixel_fifo.px_data[108]`), +20.3 typical, +16.6 fast | met |
+| reg_clk port registers against the mean | within 30 ps | +9.5 ps slow (`u_reg_bridge.reg_rdata[21]`), +8.1 typical, +7.4 fast | met |
+| clock-pin slew, every pin of both trees | 80 ps, 60 ps at the typical corner | 58.6 ps slow, 52.3 typical, 49.7 fast | met |
+| slew, every net | Liberty's 320 ps | 294.1 ps worst | met |
+| routing | M1 to M7, M8 and M9 power only, clean | no open, short or rule miss, nothing above M7; DRC and LVS pass | met |
+| static IR drop | at most 3% a rail | 2.52% VDD (17.7 mV), 2.33% VSS (16.3 mV) | met |
+| power, workload at TT | reported | 50.0 mW, of which 41.2 mW in the SRAMs | reported |
+| SLVT share | at most 35% of cells | 15.61% | met |
+| die | 194.67 x 162.54 um, fixed at RTL freeze | unchanged (`[frozen]` outline, pins and pin order) | met |
+| standard cells | ceiling 100,000 | 60,672 synthesized (patched RTL), 65,604 placed | within the ceiling |
+| cells added (goal) | 379 of the patch cones and 2 hold cells | 379 and 2 (381 added, 11 removed) | met |
+| cells moved (goal) | 0 | 0 | met |
+| nets rerouted (goal) | at most 546 | 545 | met |
+| permute unit paths | recorded | worst +8.4 ps, 11.3% of delay in wire, no overflow | `runs/eco/permute_paths.txt` |
+| transform rate, luma rate | at most 2.0 cycles a block, at least 1.0 pixel a lane a cycle | 2.000, 4.000 at 4 lanes | met |
+| coverage of the patched RTL | 90% of lines and branches | 100% lines, 99.79% branches | met |
+| mutants of the patched RTL | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | met |
 
-Earlier layouts, all in `runs/eco/syntax.rst`: the first, on the release 1.0 layout of run
-`rel` with the ECO scripts of `4785af5`, failed frozen, routing, drc, lvs, electrical and
-goals on causes in the scripts and configuration, fixed in `9acbb6d`, `b0d53a0` and
-`1a9678f`; the second failed DRC on 59 corner-to-corner and 4 M4 spacing markers between the
-routed ECO nets and the held ones, because the held nets' patches were left out of the wiring
-that the router saw and the router checks only plain spacing against special wiring; the
-third, with guards from the router's own rule check, failed in its routing stage with 2 corner
-violations left after six rounds and 8 held nets released.
+The fifth layout routed the changed nets in two rounds: 534 nets in the first, with every
+held net within 1 um of their guides as `FIXED` wiring and the rest as special wiring, then 3
+of them again for the three corners against held nets that the routing check found, and no
+held net was released. The four layouts before it failed the sign-off or their routing stage
+on causes in the ECO scripts, each fixed there (`runs/eco/syntax.rst`, section Failures on
+the way and one section for each run): the first on the splice, port reads and configuration,
+the second on corner and M4 spacing against held nets that the router did not see, the third
+in its routing stage with 2 corners left after six rounds, and the fourth on one M3 corner
+that the routing check had listed without acting on it.
 
 The shift-mode hold that a plain OpenSTA session reads from the release 1.0 hand-off views
-with the kit's Liberty (+2.06 ps, under the 10 ps margin) is closed in the first ECO layout:
-+12.38 ps in the same reading (`eco/plain_shift_hold.tcl`). `doc/integration.rst` gives the
-reading that matches the sign-off (`eco/matched_shift_hold.tcl`: +11.31 ps on release 1.0,
-the sign-off's figure, and +11.57 ps on the first ECO layout). On the fourth layout,
-`make eco-signoff` read the same two figures again: +12.38 ps and +11.57 ps.
+with the kit's Liberty (+2.06 ps, under the 10 ps margin) is closed in release 1.1: +12.38 ps
+in the same reading (`eco/plain_shift_hold.tcl`), and +11.56 ps in the reading matched to the
+sign-off (`eco/matched_shift_hold.tcl`), which reads +11.31 ps on release 1.0.
 
 Open for release 1.1:
 
-* a routed ECO layout that the sign-off passes, `signoff run signoff/vdp_eco.toml --release`
-  on it, its record in `runs/signoff.csv`, and a `make signoff` from a fresh clone through the
-  ECO; the next run routes a second round for the three corners that the routing check now
-  names (a trial of that round by hand on the fourth layout's routed database left none, and
-  went through no later stage)
-* the project's layout check failed on the fourth layout only because `make eco-signoff` gave
-  it the ECO variant's synthesized-area file, which does not exist; run by hand with release
-  1.0's file it passed, and `make eco-signoff` now passes that file
-* the new detection gates read the CAVLC window flops directly; before the flavour swaps the
-  fourth layout had 26 window endpoints under 0 ps of setup (worst -2.83 ps), which 145
-  swaps recovered, so the new logic is not kept off the CAVLC unit's critical nets as the plan
-  asked
-* the exception counts and the chain table of release 1.1 in the design review wait for a
-  signed-off layout
+* no single `make signoff` has run from a fresh clone of one commit through both levels: the
+  clone that built release 1.1 had built release 1.0 at `0f5391e` and was fast-forwarded, and
+  `make signoff` runs `signoff-checks` and `eco-signoff` after `finish` and `views`, which
+  were run there as separate targets; a whole run takes about six and a half hours here
+* the new detection gates read the CAVLC window flops directly, so before the flavour swaps
+  26 window endpoints were under 0 ps of setup (worst -20.21 ps, at the enable of
+  `u_cavlc.u_window.u_carry_gate.u_icg`), which 145 swaps recovered; the new logic is not
+  kept off the CAVLC unit's critical nets as the plan asked (an earlier record gave -2.83 ps
+  for the fourth layout, which no kept log shows)
+* the nets-rerouted goal was first written as 535 after development runs had counted the
+  nets that the ECO routes, and raised to 546 after the first sign-off, which also counts the
+  swept gates' nets
 * bench gaps of the new function: the exact EX-cycle read timing is checked in the model
   only; a set and a clear in the same cycle cannot be seen at the ports; a `clvl` past
   TotalCoeff that reads 16 zero bits has no case
+* mutant 111 survives on the patched RTL as on release 1.0 (`signoff/pending`)
+* left out by the checks as in release 1.0: typical-only SRAM views, the DRC deck on a fifth
+  of the windows, LVS by tracing the metal to the cells' pins, and static IR drop
 
 ## Use
 
