@@ -30,15 +30,17 @@ commit records the sign-off command's run on the same database.
        at the slow, typical and fast corners; the release run SIGNOFF PASS, 29
    * - rel
      - ``0f5391e``
-     - ``8b2cb4c``, ``bcf87b8``
+     - ``8b2cb4c``, ``bcf87b8``, ``612fcdc``
      - release 1.0 rebuilt in a fresh clone: SIGNOFF PASS, 28 checks, the
-       record compared, figures equal r12's; at ``bcf87b8`` again SIGNOFF
-       PASS, 27 checks and the record written
+       record compared, figures equal r12's; at ``bcf87b8`` and ``612fcdc``
+       again SIGNOFF PASS, 27 checks and the record written
    * - ``rel_syntax``
      - ``bcf87b8``
-     - ``bcf87b8``
+     - ``bcf87b8``, ``612fcdc``
      - release 1.1, the ECO on the layout of run ``rel``: SIGNOFF PASS, 29
-       checks and the record written; the release run SIGNOFF PASS, 30
+       checks and the record written; the release run SIGNOFF PASS, 30; at
+       ``612fcdc`` the whole ``make signoff`` on the same layouts, SIGNOFF
+       PASS at both levels
 
 Figures of release 1.0 name run r12 (or ``rel``, where they are equal), and those
 of release 1.1 the run ``rel_syntax`` (section Release 1.1).

@@ -602,9 +602,14 @@ signoff-checks FLOW_VARIANT=rel SIGNOFF_ARGS=--record`` while the ECO's later st
 faults, record``, its 20 figures written equal to the committed rows, and ``PASS signoff``
 with every own check passing. ``make signoff`` runs these two targets after ``finish`` and
 ``views``, whose stages were up to date by the content of their inputs. No single ``make
-signoff`` ran from a fresh clone of one commit through both levels: the clone had built
-release 1.0 at ``0f5391e`` (README, section Release 1.0) and was fast-forwarded
-since, and a whole run takes about six and a half hours on this machine.
+signoff`` built both levels from synthesis in a fresh clone of one commit: the clone had
+built release 1.0 at ``0f5391e`` (README, section Release 1.0) and was fast-forwarded since,
+and such a run takes about 6 h 15 min on this machine. At commit ``612fcdc``, which holds
+this record, ``make signoff FLOW_VARIANT=rel SIGNOFF_ARGS=--record`` in the same clone found
+every stage of both levels up to date by the content of its inputs (no stage reported
+changed inputs), ran both sign-offs and every own check in 1 h 53 min, and ended ``SIGNOFF
+PASS vdp: 27 passed``, ``SIGNOFF PASS vdp_eco: 29 passed`` and ``PASS signoff`` for each
+level, with ``runs/signoff.csv`` and the ECO's records written equal to the committed ones.
 
 ``make eco-signoff``'s own checks on the fifth layout all passed, and it ended ``PASS
 signoff``:

@@ -187,6 +187,11 @@ signoff/vdp_eco.toml -D variant=rel -D eco=rel_syntax --release` on the same lay
 check passing against the `vdp_eco` rows of `runs/signoff.csv`. In the same clone at the same
 commit, `make signoff-checks FLOW_VARIANT=rel SIGNOFF_ARGS=--record` signed off release 1.0
 again (`SIGNOFF PASS vdp: 27 passed`, its figures equal to the committed rows, `PASS signoff`).
+The records and documents of release 1.1 are those of commit `612fcdc`. At that commit, in the
+same clone, `make signoff FLOW_VARIANT=rel SIGNOFF_ARGS=--record` found every stage of both
+levels up to date by the content of its inputs, ran both sign-offs and every own check in
+1 h 53 min, and ended `SIGNOFF PASS vdp: 27 passed`, `SIGNOFF PASS vdp_eco: 29 passed` and
+`PASS signoff` for each level, its records equal to the committed ones.
 
 | Target | Requirement | Measured (release 1.1, `rel_syntax`) | Status |
 |---|---|---|---|
@@ -231,10 +236,11 @@ sign-off (`eco/matched_shift_hold.tcl`), which reads +11.31 ps on release 1.0.
 
 Open for release 1.1:
 
-* no single `make signoff` has run from a fresh clone of one commit through both levels: the
-  clone that built release 1.1 had built release 1.0 at `0f5391e` and was fast-forwarded, and
-  `make signoff` runs `signoff-checks` and `eco-signoff` after `finish` and `views`, which
-  were run there as separate targets; a whole run takes about six and a half hours here
+* no single `make signoff` has built both levels from synthesis in one fresh clone of one
+  commit: the clone that built release 1.1 built release 1.0 at `0f5391e`, was fast-forwarded,
+  built the ECO at `bcf87b8` and ran the whole `make signoff` at `612fcdc` on the stages so
+  built; such a run from synthesis takes about 6 h 15 min on this machine (2 h 40 min to
+  release 1.0's views, 45 min for its checks, 2 h 50 min for the ECO and its checks)
 * the new detection gates read the CAVLC window flops directly, so before the flavour swaps
   26 window endpoints were under 0 ps of setup (worst -20.21 ps, at the enable of
   `u_cavlc.u_window.u_carry_gate.u_icg`), which 145 swaps recovered; the new logic is not
