@@ -186,10 +186,8 @@ LIBS_slow := $(call corner_libs,SS)
 LIBS_typical := $(call corner_libs,TT)
 LIBS_fast := $(call corner_libs,FF)
 
-# Release 1.0's layout is signed off first, then the release 1.1 ECO on top of it (eco/eco.mk).
 signoff: finish views
 	$(MAKE) --no-print-directory signoff-checks
-	$(MAKE) --no-print-directory eco-signoff
 
 SIGNOFF_DEFINES ?= -D variant=$(FLOW_VARIANT)
 
@@ -263,12 +261,8 @@ routed-image:
 flow-ci: $(RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory check-layout early CHECK_ODB=$<
 
-# Release 1.0's RTL and bench are locked, so mutants and coverage run on the patched copy of
-# release 1.1, the only RTL that can change.
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
-	$(MAKE) --no-print-directory eco-source
-	signoff run signoff/vdp_eco.toml --only design,bench,coverage,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) --no-print-directory flow-ci
 
 # bench cases from the reference model
@@ -278,4 +272,3 @@ model:
 
 clean-flow:
 	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(FLOW_WORK)/objects/asap7/vdp/$(FLOW_VARIANT) $(VIEWS)
-include eco/eco.mk

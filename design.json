@@ -81,7 +81,8 @@
       "+test=stream_end",
       "+test=ring_wait",
       "+test=lanes",
-      "+test=isa"
+      "+test=isa",
+      "+test=syntax"
     ]
   },
   "spec": "doc/spec.rst",
