@@ -23,8 +23,13 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(NUM_CORES) RTL_DIR=$(RTL_DIR) SYNTH_AREA_FILE=$(SYNTH_AREA) DONT_USE_CELLS='$(DONT_USE)'
 
-RTL_DIR ?= $(CURDIR)/rtl
-RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
+# Release 1.0's rtl/ and tb/ are locked. Later releases are patches in eco/, which make source
+# applies to a copy under build/eco/src, and the flow and the sign-off read that copy. Its files
+# are named from rtl/, so that a copy that is missing fails the stage stamp.
+SOURCE := build/eco/src
+SOURCE_PATCHES := eco/rtl.patch eco/bench.patch eco/repair_rtl.patch eco/repair_bench.patch
+RTL_DIR ?= $(CURDIR)/$(SOURCE)/rtl
+RTL := $(patsubst rtl/%,$(RTL_DIR)/%,$(sort $(wildcard rtl/*.sv)))
 COMMON := flow/config.mk flow/targets.mk
 
 .PHONY: model synth outline floorplan place cts grt route finish views signoff check-layout early \
@@ -186,7 +191,17 @@ LIBS_slow := $(call corner_libs,SS)
 LIBS_typical := $(call corner_libs,TT)
 LIBS_fast := $(call corner_libs,FF)
 
-signoff: finish views
+# patched copy, laid anew on every call; the stages compare content, not dates
+.PHONY: source
+source:
+	rm -rf $(SOURCE)
+	mkdir -p $(SOURCE)
+	cp -r rtl tb model tests $(SOURCE)/
+	for patch in $(SOURCE_PATCHES); do patch -s -p1 -d $(SOURCE) < $$patch; done
+	cp eco/design.json $(SOURCE)/design.json
+
+signoff: source
+	$(MAKE) --no-print-directory finish views
 	$(MAKE) --no-print-directory signoff-checks
 
 SIGNOFF_DEFINES ?= -D variant=$(FLOW_VARIANT)
@@ -261,7 +276,7 @@ routed-image:
 flow-ci: $(RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory check-layout early CHECK_ODB=$<
 
-ci:
+ci: source
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) --no-print-directory flow-ci
 

@@ -81,8 +81,7 @@
       "+test=stream_end",
       "+test=ring_wait",
       "+test=lanes",
-      "+test=isa",
-      "+test=syntax"
+      "+test=isa"
     ]
   },
   "spec": "doc/spec.rst",

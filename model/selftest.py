@@ -456,132 +456,6 @@ def test_bitstream():
     check('ue stalls short of 63 bits', result.stop == 'stall' and result.instructions == 1, repr(result))
 
 
-# STATUS.SYNTAX
-def syntax_expected(model, inst, window):
-    """STATUS.SYNTAX by the rules, from the window bits ahead of one instruction."""
-    unit = model.cavlc
-    funct3 = (inst >> 12) & 7
-
-    def holds(table):
-        return any(window.startswith(code) for code in table)
-
-    def longest(table):
-        matches = [code for code in table if window.startswith(code)]
-        return table[matches[0]] if matches else None
-
-    if funct3 == 0:
-        block_type = (inst >> 25) & 3
-        nc = min(model.x[(inst >> 15) & 31], 16)
-        table = h264.COEFF_TOKEN_DECODE[h264.coeff_token_table(block_type, nc)]
-        token = longest(table)
-        return token is None or token[0] > h264.BLOCK_TYPES[block_type][0]
-    if funct3 == 1:
-        return unit.level_index >= unit.trailing_ones and window[:16] == '0' * 16
-    if funct3 == 2:
-        maximum = h264.BLOCK_TYPES[unit.block_type][0]
-        if not 0 < unit.total_coeff < maximum:
-            return False
-        tables = h264.CHROMA_TOTAL_ZEROS_DECODE if unit.block_type == 2 else h264.TOTAL_ZEROS_DECODE
-        zeros = longest(tables[unit.total_coeff - 1])
-        return zeros is None or zeros > maximum - unit.total_coeff
-    if funct3 == 3:
-        if not unit.zeros_left:
-            return False
-        run = longest(h264.RUN_BEFORE_DECODE[min(unit.zeros_left, 7) - 1])
-        return run is None or run > unit.zeros_left
-    if funct3 in (5, 6):
-        return window[:32] == '0' * 32
-    return False
-
-
-def test_syntax(rng):
-    # each rule alone, with the 1.0 stop kept
-    cases = [
-        ('coeff_token nC 0', Program().ctok('a0', 'x0', 0), '0' * 15 + '1' * 20, True),
-        ('coeff_token nC 8', Program().li('t0', 9).ctok('a0', 't0', 1), '000111' + '1' * 20, True),
-        ('coeff_token chroma DC, zeros', Program().ctok('a0', 'x0', 2), '0' * 40, False),
-        ('TotalCoeff 16 in an AC block', Program().ctok('a0', 'x0', 1),
-         h264.COEFF_TOKEN_ENCODE[0][(16, 0)] + '1' * 30, True),
-        ('TotalCoeff 16 in a luma block after an AC block',
-         Program().ctok('a0', 'x0', 1).ctok('a1', 'x0', 0),
-         h264.COEFF_TOKEN_ENCODE[0][(0, 0)] + h264.COEFF_TOKEN_ENCODE[0][(16, 0)] + '1' * 40, False),
-        ('level_prefix 16', Program().ctok('a0', 'x0', 0).clvl('a1'),
-         h264.COEFF_TOKEN_ENCODE[0][(1, 0)] + '0' * 16 + '1' * 20, True),
-        ('trailing-one sign over zeros', Program().ctok('a0', 'x0', 0).clvl('a1'),
-         h264.COEFF_TOKEN_ENCODE[0][(1, 1)] + '0' * 20 + '1' * 20, False),
-        ('total_zeros code', Program().ctok('a0', 'x0', 0).clvl('a1').ctz('a2'),
-         h264.COEFF_TOKEN_ENCODE[0][(1, 1)] + '0' + '0' * 9 + '1' * 20, True),
-        ('total_zeros 15 in an AC block', Program().ctok('a0', 'x0', 1).clvl('a1').ctz('a2'),
-         h264.COEFF_TOKEN_ENCODE[0][(1, 1)] + '0' + '000000001' + '1' * 20, True),
-        ('total_zeros 15 in a luma block', Program().ctok('a0', 'x0', 0).clvl('a1').ctz('a2'),
-         h264.COEFF_TOKEN_ENCODE[0][(1, 1)] + '0' + '000000001' + '1' * 20, False),
-        ('run_before code', Program().ctok('a0', 'x0', 0).clvl('a1').clvl('a1').ctz('a2').crun('a3'),
-         h264.COEFF_TOKEN_ENCODE[0][(2, 2)] + '00' + h264.TOTAL_ZEROS_4X4[1][9] + '0' * 11 + '1' * 20, True),
-        ('run over zerosLeft', Program().ctok('a0', 'x0', 0).clvl('a1').clvl('a1').ctz('a2').crun('a3'),
-         h264.COEFF_TOKEN_ENCODE[0][(2, 2)] + '00' + h264.TOTAL_ZEROS_4X4[1][7] + '00001' + '1' * 20, True),
-        ('ue with 32 zeros', Program().cue('a0'), '0' * 32 + '1' * 40, True),
-        ('se with 31 zeros', Program().cse('a0'), '0' * 31 + '1' * 40, False),
-        ('u(n) over zeros', Program().cu('a0', 31).cu('a0', 31), '0' * 70, False),
-    ]
-    for name, program, bits, syntax in cases:
-        words = h264.pack_words(bits)
-        result = run(program.ecall().assemble(), bitstream=words)
-        check(f'SYNTAX: {name}', result.syntax == syntax and (result.stop == 'fault') == syntax, repr(result))
-        check(f'STATUS: {name}', result.status == (8 if syntax else 1), f'{result.status:#x}')
-
-    # random decodes over corrupt streams: the model against the rules, instruction by instruction;
-    # the flag rises after the decode that sets it, and a START clears it
-    kinds = ['ctok', 'clvl', 'clvl', 'ctz', 'crun', 'crun', 'cue', 'cse', 'cu']
-    mismatches = 0
-    seen = set()
-    for trial in range(250):
-        program = Program()
-        for _ in range(rng.randint(4, 16)):
-            kind = rng.choice(kinds)
-            if kind == 'ctok':
-                program.li('a0', rng.choice([0, 1, 2, 3, 5, 8, 16, 40]))
-                program.ctok('a1', 'a0', rng.randint(0, 3))
-            elif kind == 'cu':
-                program.cu('a2', rng.randint(0, 31))
-            else:
-                getattr(program, kind)('a3')
-        program.ecall()
-        density = rng.choice([0.05, 0.2, 0.5])
-        stream = [sum((rng.random() > density) << b for b in range(32)) for _ in range(16)]
-        expected = []
-
-        def trace(model, pc, inst):
-            stream_bits = ''.join(str(model.bitstream.bit(model.bitstream.position + k)) for k in range(64))
-            before = model.cavlc.syntax
-            if inst & 0x7F == 0x0B and not model.cavlc.undefined:
-                expected.append((before, syntax_expected(model, inst, stream_bits)))
-            else:
-                expected.append((before, None))
-
-        def policy(what):
-            return 0, 0
-
-        model = Vdp(program.assemble(), stream, bs_end=True, trace=trace, syntax_policy=policy)
-        result = model.run()
-        previous = False
-        for index, (before, rule) in enumerate(expected):
-            if before != previous:
-                mismatches += 1
-            if rule is not None:
-                previous = previous or rule
-                seen.add(rule)
-        if model.cavlc.undefined:
-            continue
-        if result.stop == 'halt' and result.syntax != previous:
-            mismatches += 1
-        first = len(expected)
-        model.run()
-        if len(expected) > first and expected[first][0]:
-            mismatches += 1
-    check('SYNTAX follows the rules over random corrupt streams', mismatches == 0 and seen == {False, True},
-          f'{mismatches} mismatches')
-
-
 def test_scalar(rng):
     operations = {
         'add': lambda a, b: a + b, 'sub': lambda a, b: a - b, 'sll': lambda a, b: a << (b & 31),
@@ -638,7 +512,7 @@ def main():
     rng = random.Random(int(os.environ.get('SEED', '2026')))
     global failed
     tests = [test_tables, test_round_trips, test_isa_cavlc, test_isa_transform, test_interp_unit,
-             test_isa_interp, test_permute, test_ring, test_bitstream, test_syntax, test_scalar]
+             test_isa_interp, test_permute, test_ring, test_bitstream, test_scalar]
     for test in tests:
         try:
             if test.__code__.co_argcount:

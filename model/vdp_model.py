@@ -89,15 +89,6 @@ class Bitstream:
         # the unit refills bit by bit, so once the port has caught up the window is full
         return max(0, min(64, self.total - self.position))
 
-    def match_code(self, table):
-        """The table's entry and code length at the window front, or None when no code matches."""
-        code = ''
-        for _ in range(16):
-            code += str(self.bit(self.position + len(code)))
-            if code in table:
-                return table[code], len(code)
-        return None
-
     def read_code(self, table, what):
         code = ''
         for _ in range(16):
@@ -109,11 +100,8 @@ class Bitstream:
 
 
 class Cavlc:
-    def __init__(self, bitstream, syntax_policy=None):
+    def __init__(self, bitstream):
         self.bitstream = bitstream
-        self.syntax = False
-        self.syntax_policy = syntax_policy
-        self.undefined = False
         self.staging = [0] * 16
         self.levels = [0] * 16
         self.block_type = 0
@@ -125,32 +113,9 @@ class Cavlc:
         self.placed = 0
         self.last_index = 0
 
-    # STATUS.SYNTAX
-    def syntax_error(self, what):
-        """Sets SYNTAX. Without a policy the decode then faults as before; with one, the policy
-        gives the undefined result and the bits consumed, and the block stays undefined until the
-        next ctok."""
-        self.syntax = True
-        if self.syntax_policy is None:
-            return None
-        value, consumed = self.syntax_policy(what)
-        self.bitstream.position += consumed
-        self.undefined = True
-        return value & MASK32
-
-    def check_defined(self, what):
-        if self.undefined:
-            raise Stop('fault', f'{what} in a block left undefined by a syntax error')
-
     def ctok(self, block_type, nc):
         self.bitstream.need(LONGEST_CODE['ctok'], 'ctok')
         table = COEFF_TOKEN_DECODE[coeff_token_table(block_type, min(nc & MASK32, 16))]
-        match = self.bitstream.match_code(table)
-        if match is None or match[0][0] > BLOCK_TYPES[block_type][0]:
-            value = self.syntax_error('ctok')
-            if value is not None:
-                return value
-        self.undefined = False
         self.total_coeff, self.trailing_ones = self.bitstream.read_code(table, 'coeff_token')
         max_coeff, _ = BLOCK_TYPES[block_type]
         if self.total_coeff > max_coeff:
@@ -166,12 +131,7 @@ class Cavlc:
 
     def clvl(self):
         self.bitstream.need(LONGEST_CODE['clvl'], 'clvl')
-        self.check_defined('clvl')
         i = self.level_index
-        if i >= self.trailing_ones and self.bitstream.peek(16) == 0:
-            value = self.syntax_error('clvl')
-            if value is not None:
-                return value
         if i >= 16:
             raise Stop('fault', 'more than 16 levels in a block')
         if i < self.trailing_ones:
@@ -222,7 +182,6 @@ class Cavlc:
 
     def ctz(self):
         self.bitstream.need(LONGEST_CODE['ctz'], 'ctz')
-        self.check_defined('ctz')
         max_coeff, _ = BLOCK_TYPES[self.block_type]
         total_coeff = self.total_coeff
         zeros = 0
@@ -231,11 +190,6 @@ class Cavlc:
                 table = CHROMA_TOTAL_ZEROS_DECODE[total_coeff - 1]
             else:
                 table = TOTAL_ZEROS_DECODE[total_coeff - 1]
-            match = self.bitstream.match_code(table)
-            if match is None or match[0] > max_coeff - total_coeff:
-                value = self.syntax_error('ctz')
-                if value is not None:
-                    return value
             zeros = self.bitstream.read_code(table, 'total_zeros')
         self.zeros_left = zeros
         self.placed = 0
@@ -245,14 +199,8 @@ class Cavlc:
 
     def crun(self):
         self.bitstream.need(LONGEST_CODE['crun'], 'crun')
-        self.check_defined('crun')
         run = 0
         if self.zeros_left:
-            match = self.bitstream.match_code(RUN_BEFORE_DECODE[min(self.zeros_left, 7) - 1])
-            if match is None or match[0] > self.zeros_left:
-                value = self.syntax_error('crun')
-                if value is not None:
-                    return value
             run = self.bitstream.read_code(RUN_BEFORE_DECODE[min(self.zeros_left, 7) - 1], 'run_before')
             if run > self.zeros_left:
                 raise Stop('fault', f'run_before {run} over zerosLeft {self.zeros_left}')
@@ -261,17 +209,12 @@ class Cavlc:
         return run
 
     def flush(self):
-        self.check_defined('cflush')
         block = [signed16(value) for value in self.staging]
         self.staging = [0] * 16
         return block
 
     def ue(self, what='cue'):
         self.bitstream.need(LONGEST_CODE['cue'], what)
-        if self.bitstream.peek(32) == 0:
-            value = self.syntax_error(what)
-            if value is not None:
-                return value
         zeros = 0
         while self.bitstream.bit(self.bitstream.position) == 0:
             zeros += 1
@@ -368,8 +311,6 @@ class Result:
         self.reason = reason
         self.halted = stop in ('halt', 'error')
         self.error = stop == 'error'
-        self.syntax = model.cavlc.syntax
-        self.status = int(self.halted) | int(self.error) << 1 | int(self.syntax) << 3
         self.x = list(model.x)
         self.p = list(model.p)
         self.instructions = model.instructions
@@ -382,7 +323,7 @@ class Result:
 
 class Vdp:
     def __init__(self, program=(), bitstream=(), fill=(), bs_end=True, mbox_done=0, cycle=0,
-                 lanes=8, trace=None, syntax_policy=None):
+                 lanes=8, trace=None):
         if len(program) > 1024:
             raise ValueError('the instruction memory holds 1024 instructions')
         self.imem = [word & MASK32 for word in program] + [0] * (1024 - len(program))
@@ -391,7 +332,7 @@ class Vdp:
         self.fill = list(fill)
         self.freed = 0
         self.bitstream = Bitstream(bitstream, bs_end)
-        self.cavlc = Cavlc(self.bitstream, syntax_policy)
+        self.cavlc = Cavlc(self.bitstream)
         self.interp = Interpolator(lanes)
         self.lanes = lanes
         self.x = [0] * 32
@@ -748,10 +689,8 @@ class Vdp:
         else:
             self.set_x(rd, self.unit_read(sel))
 
-    # a START that starts the core clears SYNTAX
     def run(self, pc=0, max_instructions=10_000_000):
         self.pc = pc & 0xFFC
-        self.cavlc.syntax = False
         limit = self.instructions + max_instructions
         try:
             while self.instructions < limit:
@@ -762,6 +701,6 @@ class Vdp:
 
 
 def run(program, pc=0, bitstream=(), fill=(), bs_end=True, mbox_done=0, cycle=0, lanes=8,
-        max_instructions=10_000_000, trace=None, syntax_policy=None):
-    model = Vdp(program, bitstream, fill, bs_end, mbox_done, cycle, lanes, trace, syntax_policy)
+        max_instructions=10_000_000, trace=None):
+    model = Vdp(program, bitstream, fill, bs_end, mbox_done, cycle, lanes, trace)
     return model.run(pc, max_instructions)

@@ -200,17 +200,12 @@ module vdp
   logic [31:0]  cavlc_result;
   logic [6:0]   cavlc_window_bits;
   logic [31:0]  cavlc_bit_position;
-  logic         syntax_error;
-  logic         start;
-  logic         halted;
 
   vdp_cavlc u_cavlc (
     .clk              (clk),
     .reset            (core_reset),
     .ports_enabled    (core_ports_enabled),
     .scan_en          (scan_en),
-    .start            (start),
-    .halted           (halted),
     .bs_valid         (bs_valid),
     .bs_data          (bs_data),
     .bs_ready         (bs_ready),
@@ -231,8 +226,7 @@ module vdp
     .coef_address     (coef_write_address),
     .coef_data        (coef_write_data),
     .window_bits      (cavlc_window_bits),
-    .bit_position     (cavlc_bit_position),
-    .syntax_error     (syntax_error)
+    .bit_position     (cavlc_bit_position)
   );
 
   // transform and interpolator, fed from the permute result register
@@ -318,7 +312,9 @@ module vdp
   );
 
   // register port bridge
+  logic         start;
   logic [11:0]  start_pc;
+  logic         halted;
   logic         error;
   logic [3:0][31:0] mbox;
   logic [15:0]  mbox_count;
@@ -346,7 +342,6 @@ module vdp
     .start_pc           (start_pc),
     .halted             (halted),
     .error              (error),
-    .syntax_error       (syntax_error),
     .bs_end             (bs_end),
     .mbox               (mbox),
     .mbox_count         (mbox_count),

@@ -21,8 +21,6 @@ module vdp_bs_fifo
   logic [31:0]             data_q;
   logic                    offered_q;
   logic                    ready_q;
-  logic                    taken;
-  logic                    discard_q;
   logic                    push;
   logic [PointerWidth-1:0] write_pointer_q;
   logic [PointerWidth-1:0] read_pointer_q;
@@ -43,17 +41,8 @@ module vdp_bs_fifo
     else
       offered_q <= bs_ready;
 
-  assign taken = valid_q & offered_q;
-  assign push = taken & ~discard_q;
+  assign push = valid_q & offered_q;
   assign bs_ready = ready_q & ports_enabled;
-
-  // the first word taken after a core reset is dropped if valid was high at its end, because
-  // the sender held that word from before the reset
-  always_ff @(posedge clk)
-    if (reset)
-      discard_q <= 1'b1;
-    else if (taken | ~valid_q)
-      discard_q <= 1'b0;
 
   // storage
   for (genvar k = 0; k < BS_FIFO_DEPTH; k++) begin : g_entry

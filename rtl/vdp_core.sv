@@ -349,6 +349,7 @@ module vdp_core
 
   vdp_scalar_regs u_scalar_regs (
     .clk          (clk),
+    .reset        (reset),
     .scan_en      (scan_en),
     .read_index_a (rs1),
     .read_index_b (rs2),
@@ -399,6 +400,7 @@ module vdp_core
 
   vdp_packed_regs u_packed_regs (
     .clk          (clk),
+    .reset        (reset),
     .scan_en      (scan_en),
     .read_index_a (pa),
     .read_index_b (pb),
@@ -1006,7 +1008,7 @@ module vdp_core
       slot_dest_q[6] <= pd;
     if (issue & is_xform & ~id_step_q)
       slot_dest_q[7] <= pd;
-    slot_dest_q[8] <= pd + 3'd1;
+    slot_dest_q[8] <= {pd[2:1], 1'b1};
   end
 
   // EX to MEM

@@ -1,5 +1,6 @@
 module vdp_packed_regs (
   input  logic         clk,
+  input  logic         reset,
   input  logic         scan_en,
   input  logic [2:0]   read_index_a,
   input  logic [2:0]   read_index_b,
@@ -20,7 +21,7 @@ module vdp_packed_regs (
 
     vdp_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write & (write_index == 3'(r))),
+      .enable      ((write & (write_index == 3'(r))) | reset),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );

@@ -34,19 +34,6 @@ module vdp_ref_fill (
     offered_q <= rf_ready;
   end
 
-  // the first word taken after a core reset is dropped if valid was high at its end, because
-  // the sender held that word from before the reset
-  logic taken;
-  logic discard_q;
-
-  assign taken = valid_q & offered_q;
-
-  always_ff @(posedge clk)
-    if (reset)
-      discard_q <= 1'b1;
-    else if (taken | ~valid_q)
-      discard_q <= 1'b0;
-
   // the read request arrives late in the cycle, so it decides only the bank pins, ready and
   // written_q, and head, entry count, fill pointer and ring count take the write a cycle later
   logic         written_q;
@@ -61,7 +48,7 @@ module vdp_ref_fill (
   logic         ring_full;
 
   assign head = head_q ^ written_q;
-  assign held = stored_q - {1'b0, written_q} + {1'b0, taken & ~discard_q};
+  assign held = stored_q - {1'b0, written_q} + {1'b0, valid_q & offered_q};
   assign fill_pointer = written_q ? pointer_next_q : pointer_q;
   assign ring_full = count_q[9] | ((&count_q[8:0]) & written_q);
 

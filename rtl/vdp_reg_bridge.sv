@@ -22,7 +22,6 @@ module vdp_reg_bridge
   output logic [11:0]  start_pc,
   input  logic         halted,
   input  logic         error,
-  input  logic         syntax_error,
   output logic         bs_end,
   input  logic [3:0][31:0] mbox,
   input  logic [15:0]  mbox_count,
@@ -240,7 +239,7 @@ module vdp_reg_bridge
     if (select_start)
       read_word = {20'd0, start_pc_q};
     if (select_status)
-      read_word = {28'd0, syntax_error, bs_end_q, error, halted};
+      read_word = {29'd0, bs_end_q, error, halted};
     if (select_bs_end)
       read_word = {31'd0, bs_end_q};
     if (select_mbox)

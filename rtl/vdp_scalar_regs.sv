@@ -1,5 +1,6 @@
 module vdp_scalar_regs (
   input  logic        clk,
+  input  logic        reset,
   input  logic        scan_en,
   input  logic [4:0]  read_index_a,
   input  logic [4:0]  read_index_b,
@@ -20,7 +21,7 @@ module vdp_scalar_regs (
 
     vdp_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write & (write_index == 5'(r))),
+      .enable      ((write & (write_index == 5'(r))) | reset),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );

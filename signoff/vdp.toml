@@ -1,5 +1,5 @@
 include = "signoff/vdp.limits.toml"
-design = "design.json"
+design = "eco/design.json"
 # a flat 60,000-cell block needs longer tool time-outs
 patience = 3
 
@@ -62,3 +62,28 @@ reason = "four-phase request and acknowledge levels, each through a two-stage sy
 scheme = "qualified"
 from = ["u_reg_bridge.write_q", "u_reg_bridge.address_q", "u_reg_bridge.write_data_q", "u_reg_bridge.even_instruction_q", "u_reg_bridge.even_valid_q", "u_reg_bridge.core_read_data_q"]
 reason = "held while the request is up and captured only on the synchronized request or acknowledge"
+
+# faults in the logic that the patches add, each planted in the patched copy and caught by the bench
+[[fault]]
+patch = "eco/faults/start_clear.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/ac_total_zeros.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/latched_type.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/gated_flop.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/golomb.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/token_nc8.patch"
+fails = "bench"

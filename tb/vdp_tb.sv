@@ -12,11 +12,6 @@ module vdp_tb;
   localparam int    MaxRequests = 512;
   localparam logic [31:0] Nop = 32'h0000_0013;
 
-  // status probes posted by a program, and the steps of a case
-  localparam logic [31:0] ProbeTag = 32'h5374_A700;
-  localparam int StepPortReset = 20;
-  localparam int StepTail = 21;
-
   // run selection
   string test;
   int    seed;
@@ -284,9 +279,6 @@ module vdp_tb;
   int           program_length;
   int           request_count;
   logic [31:0]  expected_status;
-  logic [31:0]  steps [64];
-  int           step_count;
-  logic [11:0]  step_start;
 
   task automatic load_case(input string name);
     string base;
@@ -308,11 +300,6 @@ module vdp_tb;
       $fatal(1, "case %s: %0d mailbox requests", name, request_count);
     if (request_count > 0)
       $readmemh({base, ".mbox.hex"}, mailbox, 0, request_count * 4 - 1);
-    step_count = int'(info[11]);
-    if (step_count > 64)
-      $fatal(1, "case %s: %0d steps", name, step_count);
-    if (step_count > 0)
-      $readmemh({base, ".steps.hex"}, steps, 0, step_count - 1);
     if (int'(info[4]) != vdp_pkg::INTERP_LANES)
       fail($sformatf("case %s was generated for %0d lanes, the design has %0d", name, info[4],
                      vdp_pkg::INTERP_LANES));
@@ -369,7 +356,6 @@ module vdp_tb;
   // host: serves mailbox requests until the program halts
   int          served = 0;
   int          fetched = 0;
-  bit          syntax_seen = 0;
   bit          bs_end_sent = 0;
   bit          bs_end_attempted = 0;
   bit          host_abort = 0;
@@ -469,10 +455,6 @@ module vdp_tb;
       if (words[i] !== mailbox[index * 4 + i])
         fail($sformatf("mailbox request %0d: MBOX%0d %h, expected %h", index, i, words[i],
                        mailbox[index * 4 + i]));
-    if (words[1] === ProbeTag) begin
-      probe_status(index, words);
-      return;
-    end
     repeat (fill_delay) @(posedge clk);
     if (index >= fetched)
       push_fetch(index, words);
@@ -508,16 +490,10 @@ module vdp_tb;
     end
   endtask
 
-  // SYNTAX may rise only in a case that expects it, and falls only at a START or a core reset
   task automatic check_status(input logic [31:0] status, input bit final_state);
     logic [31:0] expected;
-    if (status[31:4] != 0 || status[2] !== bs_end_sent)
+    if (status[31:3] != 0 || status[2] !== bs_end_sent)
       fail($sformatf("STATUS %h with BS_END %0d", status, bs_end_sent));
-    if (status[3] !== 1'b0 && !expected_status[3])
-      fail($sformatf("STATUS %h: SYNTAX set in case %s, whose stream is legal", status, case_name));
-    if (syntax_seen && status[3] !== 1'b1)
-      fail($sformatf("STATUS %h: SYNTAX fell with no START or core reset", status));
-    syntax_seen = syntax_seen || status[3] === 1'b1;
     expected = expected_status | (32'(bs_end_sent) << 2);
     if (final_state && status !== expected)
       fail($sformatf("final STATUS %h, expected %h", status, expected));
@@ -645,7 +621,6 @@ module vdp_tb;
   task automatic start_case();
     int percent;
     host_abort = 0;
-    syntax_seen = 0;
     u_stream.enabled = 1;
     if ($value$plusargs("stream_percent=%d", percent))
       u_stream.valid_percent = percent;
@@ -668,7 +643,6 @@ module vdp_tb;
     u_stream.restart();
     u_fill.flush();
     reset_pins(1, 0, ResetNs);
-    syntax_seen = 0;
     settle();
     expect_idle_after_core_reset(what);
   endtask
@@ -843,89 +817,6 @@ module vdp_tb;
       repeat (20) @(posedge clk);
       reg_expect(AddrStatus, 32'h1, {error_cases[i], ": STATUS after a START at the ecall"});
     end
-  endtask
-
-  // a program waits on a probe while the host reads STATUS, with HALTED low and SYNTAX as posted
-  task automatic probe_read(input logic [31:0] expected, input string what);
-    logic [31:0] status;
-    reg_read(AddrStatus, status);
-    if (status !== expected)
-      fail($sformatf("%s: STATUS %h, expected %h", what, status, expected));
-    syntax_seen = syntax_seen || status[3] === 1'b1;
-  endtask
-
-  task automatic probe_status(input int index, input logic [31:0] words [4]);
-    logic [31:0] expected;
-    string       what;
-    expected = words[0] | (32'(bs_end_sent) << 2);
-    what = $sformatf("case %s, probe %0d", case_name, index);
-    probe_read(expected, what);
-    if (words[2][0]) begin
-      reg_write(AddrStart, step_start);
-      probe_read(expected, {what, ", after a START while running"});
-    end
-    if (words[2][1]) begin
-      reset_pins(0, 1, ResetNs);
-      settle();
-      probe_read(expected, {what, ", after a register-port reset"});
-    end
-  endtask
-
-  // Each step of a case starts with a probe, ahead of any decode, so SYNTAX must read clear
-  // right after the START. A tail sets SYNTAX and runs on, for the resets.
-  task automatic run_steps(input string name);
-    logic [31:0] status;
-    bit          tail;
-    core_reset({"before case ", name});
-    load_case(name);
-    load_program(0, program_length);
-    rewind();
-    host_abort = 0;
-    u_stream.enabled = 1;
-    tail = 0;
-    for (int i = 0; i < step_count; i++) begin
-      step_start = steps[i][11:0];
-      if (steps[i][StepTail]) begin
-        tail = 1;
-        check_end();
-        expected_status = 32'(steps[i][19:16]);
-        core_reset("SYNTAX set with the core halted");
-        rewind();
-        u_stream.enabled = 1;
-        reg_write(AddrStart, step_start);
-        repeat (300) @(posedge clk);
-        reg_expect(AddrStatus, expected_status, "tail: SYNTAX set with the core running");
-        reset_pins(0, 1, ResetNs);
-        settle();
-        reg_expect(AddrStatus, expected_status, "tail: after a register-port reset");
-        core_reset("SYNTAX set with the core running");
-        continue;
-      end
-      $display("%t case %s step %0d starts at %h", $realtime, case_name, i, step_start);
-      expected_status = 32'(steps[i][19:16]);
-      syntax_seen = 0;
-      reg_write(AddrStart, step_start);
-      reg_expect(AddrStatus, 32'(bs_end_sent) << 2, $sformatf("step %0d: STATUS right after the START", i));
-      serve(200);
-      reg_read(AddrStatus, status);
-      check_status(status, 1);
-      if (steps[i][StepPortReset]) begin
-        reset_pins(0, 1, ResetNs);
-        settle();
-        reg_read(AddrStatus, status);
-        check_status(status, 1);
-      end
-    end
-    if (!tail)
-      check_end();
-  endtask
-
-  task automatic test_syntax();
-    first_reset();
-    u_sink.ready_percent = 80;
-    u_stream.valid_percent = 70;
-    run_steps("syntax");
-    run_steps("syntax_tables");
   endtask
 
   // resets
@@ -1262,7 +1153,6 @@ module vdp_tb;
       "ring_wait":    test_ring_wait();
       "lanes":        test_lanes();
       "isa":          test_isa();
-      "syntax":       test_syntax();
       default:        fail({"unknown test ", test});
     endcase
     finish_run();

@@ -12,13 +12,6 @@ and compares every pixel word and the final register state with the case. Report
 which carry measured cycle counts, are checked on their first 32 bits. The SRAM models are
 in `tb/models/`.
 
-A program can also post a status probe, a mailbox request whose `MBOX1` is `0x5374A700`.
-The host then reads `STATUS`, which must show the core running with `SYNTAX` as `MBOX0`
-gives it, and writes `START` or pulses `reg_rst_n` first where `MBOX2` asks. A case with a
-steps file is started once for each step, without a core reset between them, and the host
-checks `STATUS` at each halt. Every `STATUS` read also checks that `SYNTAX` stays clear in a
-case with a legal stream and does not fall until the next `START` or core reset.
-
 ## Runs
 
 Each run is one entry of the bench's plusargs in `design.json`.
@@ -35,7 +28,6 @@ Each run is one entry of the bench's plusargs in `design.json`.
 | `test=ring_wait` | `ring_wait` | a slow fetch unit that starts late, so that ring reads wait for the fill |
 | `test=lanes` | `lanes_luma`, `lanes_chroma` | luma partitions 4, 8 and 16 wide and chroma partitions, with the luma rate per width |
 | `test=isa` | `isa`, `isa_units` and seven error cases | base instructions, permute functions, unit registers and unimplemented instructions |
-| `test=syntax` | `syntax`, `syntax_tables` | each kind of corrupt CAVLC code in a step of its own, with `STATUS.SYNTAX` read as the program waits before and after it, cleared by the `START` of the next step, kept over a register-port reset and an ignored `START`, and cleared by a core reset; then every table entry that decides a corrupt code, and the largest legal values |
 
 ## Mutant 111
 
