@@ -200,6 +200,13 @@ source:
 	for patch in $(SOURCE_PATCHES); do patch -s -p1 -d $(SOURCE) < $$patch; done
 	cp eco/design.json $(SOURCE)/design.json
 
+# the patched copy against release 1.0's RTL: equal everywhere but the points that the patches change
+.PHONY: equivalence
+equivalence:
+	eco/equivalence.sh rtl $(RTL_DIR) $(SIGNOFF_CHECKS)/equivalence
+
+EXTRA_CHECKS ?= equivalence
+
 signoff: source
 	$(MAKE) --no-print-directory finish views
 	$(MAKE) --no-print-directory signoff-checks

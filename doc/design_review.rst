@@ -73,8 +73,10 @@ bench run is named by its plusargs.
      - A synchronous reset misses flops behind a closed clock gate. From a
        random start a gated valid flag survives the reset.
      - high
-     - Every clock gate's enable is forced on while its domain's reset is
-       asserted.
+     - The clock gates of cleared flops are forced on while their domain's
+       reset is asserted. The scalar and packed registers, which a reset
+       keeps, are clocked only by their writes, because an open gate would
+       load them from their data inputs.
      - bench run ``test=resets`` from a randomized state, and the sign-off
        gate-level runs from random starts
    * - R7

@@ -76,8 +76,9 @@ Bitstream
 The ``bs_`` port carries the RBSP of the stream, with emulation prevention
 bytes already removed, in 32-bit words. Bit 31 of each word is the first bit
 in stream order. Words enter a bitstream FIFO of four words, which refills
-the 64-bit CAVLC window. ``bs_ready`` is low while the FIFO has no room. The
-port accepts one word a cycle while there is room.
+the 64-bit CAVLC window. With no decode running, the FIFO and the window
+together take seven words before ``bs_ready`` falls. ``bs_ready`` is low while
+the FIFO has no room. The port accepts one word a cycle while there is room.
 
 A CAVLC decode waits in ID until the window holds the longest code that its
 syntax element can have. If the stream has no more words, the host writes 1
@@ -96,14 +97,16 @@ fill pointer then advances by one word, modulo 512, and ``REF_COUNT`` grows by
 one. The port accepts one word a cycle except in two cases, in which
 ``rf_ready`` is low and the word waits:
 
-* The ring is full (``REF_COUNT`` is 512). The word waits until the program
-  frees words.
+* The ring is full (``REF_COUNT`` is 512) and the port holds two words, the
+  most that it takes beyond the ring. It writes them once words are freed.
+  With nothing freed the port takes 514 words, and after a free of *n* words
+  it takes *n* more.
 * A pipeline read claims the bank that the fill word goes to. The read goes
   first, and the fill word is written a cycle later.
 
 No fill word is lost, duplicated or reordered. A core reset clears the fill
-pointer, the tail and the count, so the ring is empty and the next word goes
-to word 0.
+pointer, the tail and the count, so the ring is empty and the next word
+written goes to word 0.
 
 Pixel output
 ------------
@@ -151,18 +154,18 @@ The port addresses 32-bit registers by ``reg_addr[11:0]``.
 Address        Name           Access After ``rst_n`` Contents
 ============== ============== ====== =============== ===========================================================
 0x000 to 0x3FF IMEM           w      kept            instruction *n* at address *n*, written in pairs
-0x400          START          rw     0               write: start address ``[11:0]``, read: last address written
+0x400          START          rw     0               write: start address ``[11:0]``, read: address of the last
+                                                     write, whether it started the core or not
 0x401          STATUS         r      0x1             bit 0 HALTED, bit 1 ERROR, bit 2 BS_END, bit 3 SYNTAX
 0x402          BS_END         rw     0               bit 0: the host has sent the last bitstream word
-0x404 to 0x407 MBOX0 to MBOX3 r      not reset       fetch request words written by the program
+0x404 to 0x407 MBOX0 to MBOX3 r      0               fetch request words written by the program
 0x408          MBOX_COUNT     r      0               bits ``[15:0]``: fetch requests posted
 0x409          MBOX_DONE      rw     0               bits ``[15:0]``: fetch requests completed by the host
 ============== ============== ====== =============== ===========================================================
 
 Unlisted addresses read as zero and ignore writes, and unused bits read as
 zero. IMEM reads as zero. ``reg_rst_n`` alone changes no register in this
-table. A register that is not reset holds its value through a reset and is
-undefined until it is first written.
+table.
 
 Program load
 ------------
@@ -317,12 +320,13 @@ sel    Name           After ``rst_n`` ``vset``                           ``vget`
 3      REF_COUNT      0               ignored                            words filled and not freed, 0 to 512
 4      COEF_SEL       0               sets it to ``rs1[0]``              current value
 5      QP             0               sets it to ``rs1[5:0]``            current value
-6 to 8 MBOX0 to MBOX2 not reset       sets it to ``rs1``                 current value
-9      MBOX3          not reset       sets it to ``rs1``, MBOX_COUNT + 1 current value
+6 to 8 MBOX0 to MBOX2 0               sets it to ``rs1``                 current value
+9      MBOX3          0               sets it to ``rs1``, MBOX_COUNT + 1 current value
 10     MBOX_COUNT     0               ignored                            requests posted, modulo 65536
 11     MBOX_DONE      0               ignored                            last value written by the host
 12     CYCLE          0               ignored                            ``clk`` cycles since the core reset, modulo 2^32
-13     BS_STATUS      0               ignored                            bit 0 BS_END, bits ``[14:8]`` window bits (0 to 64)
+13     BS_STATUS      0               ignored                            bit 0 BS_END, bits ``[14:8]`` window bits (0 to 64),
+                                                                         without the zeros read past the end of the stream
 14     BS_BITPOS      0               ignored                            stream bits consumed since the core reset, modulo 2^32
 15     PX_LEVEL       0               ignored                            words in the pixel FIFO and output register, 0 to 5
 ====== ============== =============== ================================== ======================================================
@@ -359,7 +363,8 @@ outcome is as follows.
      - Both take effect. ``REF_COUNT`` grows by one and falls by the freed
        count.
    * - Fill word with the ring full
-     - The word waits with ``rf_ready`` low until words are freed.
+     - The port takes words until it holds two. Further words wait with
+       ``rf_ready`` low until words are freed.
    * - ``cflush`` in EX and a transform read in ID
      - The flush writes the coefficient buffer. The read waits one cycle in
        ID.
@@ -390,6 +395,10 @@ outcome is as follows.
        written.
    * - ``START`` while the core runs
      - Acknowledged and ignored. ``SYNTAX`` keeps its value.
+   * - ``START`` that reaches the core in the cycle in which the program
+       halts
+     - It either starts the core, as if it came after the halt, or is
+       ignored, as if it came before. The order is free.
    * - Any register-port request during ``rst_n``
      - Completed after the core has left reset, and acknowledged then. A
        read returns the value after the reset, and a write acts on the
@@ -429,8 +438,8 @@ bitstream FIFO and window, BS_END, BS_BITPOS        emptied, cleared            
 ring fill pointer, tail and count                   cleared (ring empty)         kept                cleared (ring empty)
 pixel FIFO                                          emptied                      kept                emptied
 REF_BASE, REF_STRIDE, COEF_SEL, QP, CYCLE, START    cleared                      kept                cleared
-MBOX_COUNT, MBOX_DONE, STATUS                       cleared (HALTED set)         kept                cleared (HALTED set)
-scalar and packed registers, MBOX0 to MBOX3         not reset                    kept                not reset
+MBOX0 to MBOX3, MBOX_COUNT, MBOX_DONE, STATUS       cleared (HALTED set)         kept                cleared (HALTED set)
+scalar and packed registers                         kept                         kept                kept
 instruction memory, data memory, coefficient buffer kept                         kept                kept
 held even instruction of a pair                     kept                         lost                lost
 register-port transfer in progress                  acknowledged after the reset abandoned           abandoned
@@ -439,9 +448,11 @@ register port                                       acknowledges delayed        
 =================================================== ============================ =================== ====================
 
 An instruction in flight when a core reset acts may or may not complete its
-memory writes. Memory contents are kept, but the ring, the FIFOs and the
-CAVLC window are empty after a core reset. After both resets the core is
-halted, the FIFOs and the ring are empty and the bridge is idle.
+register and memory writes. Memory contents are kept, but the ring, the FIFOs
+and the CAVLC window are empty after a core reset. After both resets the core
+is halted, the FIFOs and the ring are empty and the bridge is idle. Registers
+and memories that a reset keeps are undefined until they are first written
+after power-up.
 
 Ports at a reset
 ----------------
@@ -458,8 +469,17 @@ are released. Counted in rising edges of the port's clock at the pins:
 A word that the block accepts in the edges before the reset acts is
 discarded by the reset. A core reset can drop ``px_valid`` without a
 transfer, and the word on ``px_data`` is then lost with the rest of the pixel
-FIFO. A sender on ``bs_`` or ``rf_`` keeps its word through the reset, since
-``bs_ready`` and ``rf_ready`` are low.
+FIFO.
+
+A sender on ``bs_`` or ``rf_`` that holds its word through a core reset
+loses it. Each of the two ports on its own discards the first word that it
+takes after the release if valid has been high since the edge at which the
+core leaves reset, which is the third edge after the pin rises (the fourth
+when the synchronizer resolves late). The word is taken as any other but is
+not written to the FIFO or the ring. A word whose valid rises at the fourth
+edge or later is taken normally. The first request posted after the reset
+therefore starts at ring word 0, and the first bit of the next stream is the
+first bit that a decode reads.
 
 On the register port the same counts apply to ``reg_rst_n`` in ``reg_clk``
 edges. From the fourth edge after ``reg_rst_n`` falls, ``reg_ack`` is low and

@@ -292,10 +292,9 @@ Syntax errors
 A CAVLC decode that meets a code which no legal stream contains sets
 ``STATUS.SYNTAX``, bit 3 of the register port's ``STATUS`` (release 1.1). The
 host reads it to conceal a corrupt slice. The bit does not halt the core and
-changes no other result, so the values written, the bits consumed, the decode
-wait and every port are those of release 1.0. A decode is judged in its EX
-cycle on the window front as it reads it, with missing bits read as zero
-after ``BS_END``:
+changes no other result (the values written, the bits consumed, the decode
+wait or any port). A decode is judged in its EX cycle on the window front as
+it reads it, with missing bits read as zero after ``BS_END``:
 
 ================ ==================================================================
 Instruction      Sets ``SYNTAX`` when
@@ -412,7 +411,6 @@ reconstructed block.
 ``LS = 16 * v0(qP % 6)``: ``(f * LS) << (qP/6 - 6)`` if qP is 36 or more, else
 ``(f * LS + 2^(5 - qP/6)) >> (6 - qP/6)``. The results, truncated to 16 bits,
 go in raster order to ``pd`` (rows 0 and 1) and ``pd + 1`` (rows 2 and 3).
-``pd`` must be even.
 
 ``xcdc`` takes elements 0 to 3 as the 2x2 matrix ``[[e0, e1], [e2, e3]]``,
 applies the 2x2 Hadamard transform on both sides and scales each result f to
@@ -534,9 +532,11 @@ The following cases are settled so that the model and the RTL agree:
   ``clvl`` may issue with one bit). ``ctz`` and ``crun`` wait for their full
   codes even where they read none.
 * ``clvl`` past TotalCoeff still decodes. ``crun`` past TotalCoeff - 1 places
-  the stored level, which is zero unless one was decoded. ``cu`` with n = 0
-  reads nothing and returns 0. BS_BITPOS also counts the zero bits read past
-  the end of the stream.
+  the stored level, which is zero unless one was decoded. A ``crun`` with no
+  level placed since the ``ctok`` (no ``ctz``, or a ``ctz`` with TotalCoeff
+  0), or whose position falls below startIdx, leaves the staged block
+  undefined. ``cu`` with n = 0 reads nothing and returns 0. BS_BITPOS also
+  counts the zero bits read past the end of the stream.
 * A decode that sets ``SYNTAX`` (CAVLC unit, Syntax errors) leaves its result,
   the bits that it consumes and the block state undefined, and so every later
   decode until the program has found its place in the stream again. The block
@@ -561,8 +561,9 @@ The following cases are settled so that the model and the RTL agree:
 * Only d and the DC results are truncated to 16 bits. The transform's
   intermediate values are exact (18 bits after the rows, 20 after the
   columns). QP from 52 to 63 uses the same formulas.
-* A core reset sets REF_BASE, REF_STRIDE, COEF_SEL, QP and the ring to zero.
-  The scalar, packed and MBOX registers and the memories are not reset.
+* A core reset sets REF_BASE, REF_STRIDE, COEF_SEL, QP, MBOX0 to MBOX3 and
+  the ring to zero. The scalar and packed registers and the memories keep
+  their values.
 
 Hazards and timing
 ==================
@@ -607,7 +608,7 @@ Instruction                                Write cycle
 ========================================== ============
 ``perm``, ``rld``, ``pld``                 EX + 2 (WB)
 ``xrec``, ``xcdc``, ``xldc`` first half    EX + 6
-``xldc`` second half                       EX + 7
+``xldc`` second half, ``(pd + 1) mod 8``   EX + 7
 ``iluma``, ``ichroma``                     EX + 6
 ========================================== ============
 
@@ -972,10 +973,18 @@ than the cycle after the port enable rises, which is the first cycle with the
 logic out of reset.
 
 The synchronizer flops have no reset of their own. They shift in zeros while
-the pin is low and ones once it is high. Every clock gate's enable is forced
-on while its domain's reset is asserted, so that gated flops see the edges
-that clear them. Only control state (valid bits, counters, pointers and state
-machines) is reset. The wide data registers and the memories are not.
+the pin is low and ones once it is high. A reset clears control state
+(valid bits, counters, pointers and state machines), and a core reset also
+clears the registers that the interface document gives a value after
+``rst_n``. Data registers outside that list and the memories are not reset.
+
+The scalar and packed registers, which a reset keeps, are clocked only by
+their writes, because each edge of an open gate would load them from their
+data inputs. Every other clock gate's enable is forced on while its domain's
+reset is asserted, so that gated flops see the edges that clear them. A
+gated register that the reset does not clear either recirculates its value
+or holds data that the reset discards with its valid bit (FIFO entries and
+pipeline operands).
 
 The cross-domain synchronizers keep the far side of the register-port bridge
 idle while either side is in reset. A register-port request that meets a core
@@ -1012,10 +1021,11 @@ its periods:
 | reset clears on one side crosses the two-stage synchronizer   |                 |
 | to the other side (one capture edge and two stages).          |                 |
 +---------------------------------------------------------------+-----------------+
-| One edge with the logic reset asserted and every clock gate   | 1               |
-| open clears the control state. This includes the deepest core |                 |
-| pipeline (the packed write at EX + 7), because every stage    |                 |
-| of it carries a valid bit that the reset clears.              |                 |
+| One edge with the logic reset asserted, and the clock gates   | 1               |
+| of the cleared flops open, clears the control state. This     |                 |
+| includes the deepest core pipeline (the packed write at       |                 |
+| EX + 7), because every stage of it carries a valid bit that   |                 |
+| the reset clears.                                             |                 |
 +---------------------------------------------------------------+-----------------+
 | Total                                                         | 8               |
 +---------------------------------------------------------------+-----------------+
@@ -1083,8 +1093,7 @@ shares.
 Clock gates are ICG cells behind the wrapper ``vdp_clock_gate``, one for each
 packed register, for each unit's pipeline registers and for each SRAM-side
 register group. The test enable of every gate is ``scan_en``, so all gated
-flops shift in ``shift``. Every gate's enable is forced on during its
-domain's reset.
+flops shift in ``shift``. Resets, Scheme gives the gates that a reset opens.
 
 Floorplan
 =========
@@ -1234,4 +1243,8 @@ Release Change
 1.0     first release
 1.1     ``STATUS.SYNTAX``, made as a functional ECO on the routed layout of
         release 1.0, with its pins, outline, placement and clock tree kept
+1.2     scalar and packed registers kept through a core reset, ``xldc`` with
+        an odd ``pd`` interlocked on ``(pd + 1) mod 8``, a word held on
+        ``bs_`` or ``rf_`` through a core reset dropped; laid out anew from
+        synthesis in release 1.0's outline, with its pins and pin order
 ======= ======================================================================

@@ -20,34 +20,62 @@ file_list() {
   echo "$here/equivalence_cells.sv"
 }
 
-# the base as release 1.1 must read it with SYNTAX set
-expected=$work/expected_rtl
-cp -r "$base" "$expected"
-status_old="read_word = {29'd0, bs_end_q, error, halted};"
-status_new="read_word = {28'd0, 1'b1, bs_end_q, error, halted};"
-if [[ $(grep -cF "$status_old" "$expected/vdp_reg_bridge.sv") != 1 ]]; then
-  echo "FAIL equivalence: the STATUS read word of the base is not where it is expected"
-  exit 1
-fi
-sed -i "s/$status_old/$status_new/" "$expected/vdp_reg_bridge.sv"
+# replaces a line of the base copy, which must occur exactly as often as given
+edit() {
+  local file=$1 old=$2 new=$3 count=$4 text
+  if [[ $(grep -cF -- "$old" "$file") != "$count" ]]; then
+    echo "FAIL equivalence: [$old] is not where it is expected in the base's $(basename "$file")"
+    exit 1
+  fi
+  text=$(<"$file")
+  printf '%s\n' "${text//"$old"/"$new"}" > "$file"
+}
 
-# free: SYNTAX unconstrained, only the STATUS read word may differ
-# cleared: SYNTAX tied to 0, against the base
-# set: SYNTAX tied to 1, against the base with STATUS bit 3 set
-declare -A gold=([free]=$base [cleared]=$base [set]=$expected)
-declare -A tie=([free]="" [cleared]="1'b0" [set]="1'b1")
-for run in free cleared set; do
+# registers that the patches add, each on the ungated clk
+added="u_cavlc.syntax_error_q u_cavlc.u_fifo.discard_q u_ref_fill.discard_q"
+
+# the points that the patches change, as equiv_status names them
+changed="u_reg_bridge.read_word[3] u_cavlc.u_fifo.push u_ref_fill.held[0] u_ref_fill.held[1]"
+changed+=" u_core.slot_dest_q[21] u_core.slot_dest_q[22] u_core.slot_dest_q[23]"
+for r in $(seq 1 31); do
+  changed+=" u_core.u_scalar_regs.g_register[$r].u_gate.enable"
+done
+for r in $(seq 0 7); do
+  changed+=" u_core.u_packed_regs.g_register[$r].u_gate.enable"
+done
+
+# the base with the changed points rewritten as the patches leave them
+# low: the added registers at 0, so SYNTAX reads 0 and no port word is dropped
+# high: the added registers at 1, so SYNTAX reads 1 and every port word is dropped
+for run in low high; do
+  cp -r "$base" "$work/base_$run"
+  edit "$work/base_$run/vdp_scalar_regs.sv" ".enable      ((write & (write_index == 5'(r))) | reset)," \
+    ".enable      (write & (write_index == 5'(r)))," 1
+  edit "$work/base_$run/vdp_packed_regs.sv" ".enable      ((write & (write_index == 3'(r))) | reset)," \
+    ".enable      (write & (write_index == 3'(r)))," 1
+  edit "$work/base_$run/vdp_core.sv" "slot_dest_q[8] <= {pd[2:1], 1'b1};" "slot_dest_q[8] <= pd + 3'd1;" 1
+done
+edit "$work/base_high/vdp_reg_bridge.sv" "read_word = {29'd0, bs_end_q, error, halted};" \
+  "read_word = {28'd0, 1'b1, bs_end_q, error, halted};" 1
+edit "$work/base_high/vdp_bs_fifo.sv" "assign push = valid_q & offered_q;" "assign push = 1'b0;" 1
+edit "$work/base_high/vdp_ref_fill.sv" "{1'b0, valid_q & offered_q}" "2'd0" 1
+
+# free: the patched copy as it is, against the unchanged base
+declare -A gold=([free]=$base [low]=$work/base_low [high]=$work/base_high)
+declare -A tie=([free]="" [low]="1'b0" [high]="1'b1")
+for run in free low high; do
   mkdir -p "$work/$run"
   file_list "${gold[$run]}" > "$work/$run/gold.f"
   file_list "$patched" > "$work/$run/gate.f"
+  : > "$work/$run/tie.ys"
   if [[ -n ${tie[$run]} ]]; then
-    cat > "$work/$run/tie.ys" <<TIE
-select -assert-count 1 w:u_cavlc.syntax_error_q %ci1 t:\$dff %i
-delete w:u_cavlc.syntax_error_q %ci1 t:\$dff %i
-connect -set u_cavlc.syntax_error_q ${tie[$run]}
+    for register in $added; do
+      cat >> "$work/$run/tie.ys" <<TIE
+select -assert-count 1 w:$register %ci1 t:\$dff %i
+delete w:$register %ci1 t:\$dff %i
+connect -set $register ${tie[$run]}
 TIE
-  else
-    : > "$work/$run/tie.ys"
+    done
   fi
   (cd "$work/$run" && timeout 600 yosys -q -l yosys.log "$here/equivalence.ys" > /dev/null 2>&1
    echo $? > rc) &
@@ -60,45 +88,52 @@ report() {
   [[ $1 == PASS* ]] || result=1
 }
 
-for run in free cleared set; do
+for run in free low high; do
   dir=$work/$run
   if [[ $(cat "$dir/rc") != 0 || ! -f $dir/equiv_status.txt ]]; then
     report "FAIL equivalence $run: yosys did not finish, see $dir/yosys.log"
     continue
   fi
-  unproven=$(grep -o 'Unproven \$equiv .*' "$dir/equiv_status.txt" | awk '{print $4 $5}' | sort)
+  unproven=$(grep -o 'Unproven \$equiv .*' "$dir/equiv_status.txt" \
+    | awk '{name = $4; if ($5 ~ /^\[/) name = name $5; sub(/^\\/, "", name); sub(/_gold/, "", name); print name}' \
+    | sort -u)
   proven=$(grep -o 'Of those cells [0-9]* are proven' "$dir/equiv_status.txt" | awk '{print $4}')
   if [[ $run == free ]]; then
-    if [[ $unproven == '\u_reg_bridge.read_word_gold[3]' ]]; then
-      report "PASS equivalence free: $proven points equal, only the STATUS read word bit 3 differs"
+    extra=$(comm -23 <(echo "$unproven") <(tr ' ' '\n' <<< "$changed" | sort) | tr '\n' ' ')
+    missing=$(comm -13 <(echo "$unproven") <(tr ' ' '\n' <<< "$changed" | sort) | tr '\n' ' ')
+    if [[ -z $extra && -z $missing ]]; then
+      report "PASS equivalence free: $proven points equal, only the $(wc -w <<< "$changed") changed points differ"
     else
-      report "FAIL equivalence free: unproven points other than the STATUS read word bit 3: $(echo ${unproven:-none})"
+      report "FAIL equivalence free: unproven beyond the changed points [${extra}], changed points proven [${missing}]"
     fi
   elif [[ -z $unproven ]] && grep -q 'Equivalence successfully proven' "$dir/equiv_status.txt"; then
-    report "PASS equivalence $run: $proven points equal with SYNTAX tied to ${tie[$run]}"
+    report "PASS equivalence $run: $proven points equal with the added registers tied to ${tie[$run]}"
   else
-    report "FAIL equivalence $run: unproven with SYNTAX tied to ${tie[$run]}: $(echo $unproven)"
+    report "FAIL equivalence $run: unproven with the added registers tied to ${tie[$run]}: $(echo $unproven)"
   fi
 done
 
-# registers and ports, from the free run
+# registers, clocks and ports, from the free run
 dir=$work/free
 if [[ -f $dir/gate_registers.txt ]]; then
   registers() {
     sed 's/^vdp\///; s/^\$driver\$//' "$1" | sort
   }
-  added=$(comm -13 <(registers "$dir/gold_registers.txt") <(registers "$dir/gate_registers.txt") | tr '\n' ' ')
+  found=$(comm -13 <(registers "$dir/gold_registers.txt") <(registers "$dir/gate_registers.txt") | tr '\n' ' ')
   removed=$(comm -23 <(registers "$dir/gold_registers.txt") <(registers "$dir/gate_registers.txt") | tr '\n' ' ')
-  if [[ $added == 'u_cavlc.syntax_error_q ' && -z $removed ]]; then
-    report "PASS registers: one added (u_cavlc.syntax_error_q), none removed"
+  if [[ $found == "$(tr ' ' '\n' <<< "$added" | sort | tr '\n' ' ')" && -z $removed ]]; then
+    report "PASS registers: $(wc -w <<< "$added") added ($added), none removed"
   else
-    report "FAIL registers: added [${added}] removed [${removed}]"
+    report "FAIL registers: added [${found}] removed [${removed}]"
   fi
-  if [[ $(cat "$dir/syntax_clock.txt") == vdp/clk ]]; then
-    report "PASS clock: u_cavlc.syntax_error_q is clocked by clk, ungated"
-  else
-    report "FAIL clock: u_cavlc.syntax_error_q is clocked by [$(cat "$dir/syntax_clock.txt" | tr '\n' ' ')]"
-  fi
+  for register in $added; do
+    clock=$(cat "$dir/clock_$register.txt" 2> /dev/null | tr '\n' ' ')
+    if [[ $clock == 'vdp/clk ' ]]; then
+      report "PASS clock: $register is clocked by clk, ungated"
+    else
+      report "FAIL clock: $register is clocked by [$clock]"
+    fi
+  done
   if cmp -s "$dir/gold_ports.txt" "$dir/gate_ports.txt"; then
     report "PASS ports: unchanged"
   else

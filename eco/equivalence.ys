@@ -19,7 +19,9 @@ memory
 opt_clean
 tee -q -o gate_registers.txt select -list t:$*dff* t:$*dlatch* %x:+[Q] w:* %i
 tee -q -o gate_ports.txt select -list x:*
-tee -q -o syntax_clock.txt select -list w:u_cavlc.syntax_error_q %ci1 t:$dff %i %x:+[CLK] w:* %i
+tee -q -o clock_u_cavlc.syntax_error_q.txt select -list w:u_cavlc.syntax_error_q %ci1 t:$dff %i %x:+[CLK] w:* %i
+tee -q -o clock_u_cavlc.u_fifo.discard_q.txt select -list w:u_cavlc.u_fifo.discard_q %ci1 t:$dff %i %x:+[CLK] w:* %i
+tee -q -o clock_u_ref_fill.discard_q.txt select -list w:u_ref_fill.discard_q %ci1 t:$dff %i %x:+[CLK] w:* %i
 script tie.ys
 rename vdp gate
 design -stash gate

@@ -87,3 +87,19 @@ fails = "bench"
 [[fault]]
 patch = "eco/faults/token_nc8.patch"
 fails = "bench"
+
+[[fault]]
+patch = "eco/faults/scalar_reset_gate.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/xldc_odd_destination.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/held_stream_word.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/held_fill_word.patch"
+fails = "bench"
