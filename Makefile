@@ -54,7 +54,8 @@ FLOORPLAN_INPUTS := $(COMMON) flow/floorplan.mk flow/synth_area.tcl flow/scan_sw
   flow/regions.tcl flow/util.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS := $(COMMON) flow/place.mk flow/scan_stitch.tcl flow/pin_place.tcl flow/pixel_pin_order.txt \
   flow/after_global_place.tcl flow/place_checks.tcl flow/fence_members.tcl constraints/func.sdc
-CTS_INPUTS := $(COMMON) flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/fence_members.tcl constraints/func.sdc
+CTS_INPUTS := $(COMMON) flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/fence_members.tcl constraints/func.sdc \
+  flow/shift_hold.tcl constraints/shift.sdc
 GRT_INPUTS := $(COMMON) flow/route.mk flow/grt_pre.tcl flow/fence_members.tcl
 DETAIL_ROUTE_INPUTS := $(COMMON) flow/route.mk
 ROUTE_INPUTS := $(COMMON) flow/eco.mk flow/eco.tcl flow/fence_members.tcl constraints/shift.sdc
@@ -96,9 +97,12 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_place.inputs $(RESULTS)/2_floorplan.odb
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
 	  do-3_5_place_dp do-3_place do-3_place.sdc
 
-# clock tree
+# clock tree, then delay cells at the inputs that shift mode reads short with the kit's Liberty
 $(RESULTS)/4_cts.odb: $(RESULTS)/4_cts.inputs $(RESULTS)/3_place.odb
 	$(ORFS) do-4_1_cts do-4_cts
+	rm -f $(RESULTS)/4_cts_shift_hold.odb
+	$(ORFS) do-script SCRIPT=$(CURDIR)/flow/shift_hold.tcl SCRIPT_LOG=$(LOGS)/4_2_shift_hold.log
+	mv $(RESULTS)/4_cts_shift_hold.odb $@
 
 # global and detailed routing
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/5_1_grt.inputs $(RESULTS)/4_cts.odb
@@ -205,7 +209,18 @@ source:
 equivalence:
 	eco/equivalence.sh rtl $(RTL_DIR) $(SIGNOFF_CHECKS)/equivalence
 
-EXTRA_CHECKS ?= equivalence
+# shift-mode hold as an integrator reads the hand-off views, first with the kit's Liberty and
+# then matched to the sign-off's reference registers
+.PHONY: shift-hold
+shift-hold:
+	ECO_VIEW_DIR=$(VIEWS) ECO_VIEW_LIBS="$(LIBS_fast)" ECO_CHECK_HOLD_PS=10 \
+	  sta -no_splash -exit -threads 1 eco/plain_shift_hold.tcl
+	ECO_VIEW_DIR=$(VIEWS) ECO_VIEW_LIBS="$(LIBS_fast)" ECO_CHECK_HOLD_PS=10 \
+	  ECO_SIGNOFF_SDC=$(CURDIR)/build/signoff/$(SIGNOFF_NAME)/timing/shift/FF/effective.sdc \
+	  ECO_MATCHED_DIR=$(SIGNOFF_CHECKS)/matched_shift \
+	  sta -no_splash -exit -threads 1 eco/matched_shift_hold.tcl
+
+EXTRA_CHECKS ?= equivalence shift-hold
 
 signoff: source
 	$(MAKE) --no-print-directory finish views
@@ -242,7 +257,7 @@ signoff-checks:
 	$(MAKE) --no-print-directory read-views || echo read_views >> $(SIGNOFF_CHECKS)/failed
 	$(MAKE) --no-print-directory check-layout CHECK_ODB=$(RESULTS)/6_final.odb \
 	  || echo utilization >> $(SIGNOFF_CHECKS)/failed
-	$(if $(EXTRA_CHECKS),$(MAKE) --no-print-directory $(EXTRA_CHECKS) || echo $(EXTRA_CHECKS) >> $(SIGNOFF_CHECKS)/failed)
+	$(if $(EXTRA_CHECKS),$(MAKE) --no-print-directory -k $(EXTRA_CHECKS) || echo $(EXTRA_CHECKS) >> $(SIGNOFF_CHECKS)/failed)
 	if [ -s $(SIGNOFF_CHECKS)/failed ]; then echo "FAIL signoff: $$(tr '\n' ' ' < $(SIGNOFF_CHECKS)/failed)"; exit 1; fi
 	echo "PASS signoff"
 
