@@ -56,7 +56,7 @@ PLACE_INPUTS := $(COMMON) flow/place.mk flow/scan_stitch.tcl flow/pin_place.tcl 
   flow/after_global_place.tcl flow/place_checks.tcl flow/fence_members.tcl constraints/func.sdc
 CTS_INPUTS := $(COMMON) flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/fence_members.tcl constraints/func.sdc \
   flow/shift_hold.tcl constraints/shift.sdc
-GRT_INPUTS := $(COMMON) flow/route.mk flow/grt_pre.tcl flow/fence_members.tcl
+GRT_INPUTS := $(COMMON) flow/route.mk flow/grt_pre.tcl flow/grt_post.tcl flow/fence_members.tcl
 DETAIL_ROUTE_INPUTS := $(COMMON) flow/route.mk
 ROUTE_INPUTS := $(COMMON) flow/eco.mk flow/eco.tcl flow/fence_members.tcl constraints/shift.sdc
 FINISH_INPUTS := $(COMMON) flow/finish.mk flow/final_pre.tcl flow/final_post.tcl

@@ -102,8 +102,11 @@ reference register is the cause of most of the difference. Release 1.1 closes th
 in the layout as well (section Release 1.1).
 
 The timing models are written by ``write_timing_model`` from the extracted
-layout, with propagated clocks and no source latency. Their constraints leave
-out ``set_driving_cell``, because the model would count the port's driver into
+layout under the ``func`` constraints as signed off, with ``scan_en`` and
+``scan_mode`` held at 0 by case analysis, propagated clocks and no source
+latency. Neither pin has a timing arc, and each ``scan_in`` and ``scan_out``
+pin has the arcs of its chain's clock. Their constraints leave out
+``set_driving_cell``, because the model would count the port's driver into
 every arc, so each arc starts or ends at the pin itself. The ``shift`` mode
 has no timing model. The clock names of both SDCs equal the port names, and no
 other clock is created.

@@ -12,6 +12,10 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 set ::clock_tree_built 1
 set ::env(SIGNOFF_CORNER) $corner
 
+# The layout flow exports SCAN_EN_FREE, which leaves scan_en untied in func. Every view is
+# written under the constraints as signed off, with scan_en held at 0.
+unset -nocomplain ::env(SCAN_EN_FREE)
+
 # object lists as SDC queries
 proc query_names {names} {
   if {[llength $names] == 1 && [regexp {^[\w.]+$} [lindex $names 0]]} {
@@ -191,7 +195,6 @@ if {[info exists ::env(VIEW_MODE)]} {
   # hand-off constraints of one mode, read as the sign-off reads them
   set mode $::env(VIEW_MODE)
   set ::env(SIGNOFF_MODE) $mode
-  unset -nocomplain ::env(SCAN_EN_FREE)
   set source [open $::env(VIEW_SDC)]
   set original [read $source]
   close $source

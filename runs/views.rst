@@ -218,10 +218,10 @@ input paths measured from the ``reg_clk`` register 7.22 ps off the mean (``reg_r
 
 The model's arcs are checked against an estimate of the mean clock arrival, and the output
 hold is not checked from the model, which holds one delay table for each output arc. The
-``func`` model is still written with the layout flow's ``SCAN_EN_FREE``, so ``scan_en`` has
-arcs in it. The GDS is copied and not read back. Each OpenSTA session reports 312 drivers
-without parasitics (292 clock-tree load cells, 12 clock-tree delay buffers and 8 tie cells)
-in the flow's own SPEF. Run r11 has not been read.
+``func`` model was written with the layout flow's ``SCAN_EN_FREE``, so ``scan_en`` had arcs in
+it (section Models with scan_en held). The GDS is copied and not read back. Each OpenSTA
+session reports 312 drivers without parasitics (292 clock-tree load cells, 12 clock-tree delay
+buffers and 8 tie cells) in the flow's own SPEF. Run r11 has not been read.
 
 Hand-off views of run r12
 -------------------------
@@ -274,3 +274,65 @@ the sign-off, and the hold margin of 10 ps holds for them at the slow and typica
 not at the fast one (2.06 ps). This is
 left open. The abstract and the three models passed as in r10, with the least input hold
 against the internal margin at 88.2 ps on the reference fill at the slow corner.
+
+Models with scan_en held
+------------------------
+
+The layout flow exports ``SCAN_EN_FREE = 1`` into every flow call, the views stage included,
+and ``func.sdc`` holds ``scan_en`` at 0, and gives it its ``reg_clk`` input delay, only when
+that variable is unset. ``flow/views.tcl`` unset it for the hand-off SDCs but not before
+``write_timing_model``, so every model carried setup and hold arcs on ``scan_en`` against
+``clk`` and ``reg_clk`` and was characterized with every scan-flop and clock-gate ``SE`` path
+live. The sign-off never times these pins in ``func``.
+
+The script now unsets the variable once, ahead of both branches, so the models are written
+under the ``func`` constraints as signed off. ``scripts/read_views.tcl`` fails on any model
+arc whose pin or related pin is ``scan_en`` or ``scan_mode``, and on a ``scan_in`` or
+``scan_out`` arc against another clock than its chain's (``reg_clk`` for chain 7, ``clk`` for
+the others).
+
+Both were tried on the routed layout of run ``rel12``. The views written there by the
+previous script, read back with the new check, failed at every corner::
+
+   FAIL vdp_slow.lib: scan_en has a hold_rising arc against clk, but func holds scan_en at 0
+   FAIL vdp_slow.lib: scan_en has a setup_rising arc against clk, but func holds scan_en at 0
+   FAIL vdp_slow.lib: scan_en has a hold_rising arc against reg_clk, but func holds scan_en at 0
+   FAIL vdp_slow.lib: scan_en has a setup_rising arc against reg_clk, but func holds scan_en at 0
+   slow: 4 arcs on scan_en or scan_mode, 24 on the scan chain ports
+   FAIL read-views: abstract
+
+The views recipe's commands then wrote the views of the same layout with the fixed script
+into a scratch folder, one corner at a time on four threads (3 min 47 s), and ``make
+read-views`` on them ended ``PASS read-views``, with ``0 arcs on scan_en or scan_mode, 24 on
+the scan chain ports`` at each corner. A copy of the fixed slow model with a hold arc added
+on ``scan_mode`` and one ``scan_in[0]`` arc moved to ``reg_clk`` failed on both.
+
+.. list-table:: Models of run rel12 from the previous and the fixed script
+   :header-rows: 1
+
+   * - Corner
+     - Arcs, previous / fixed
+     - ``scan_en`` setup against ``clk``, previous (ps)
+     - ``scan_en`` hold against ``clk``, previous (ps)
+     - ``scan_en`` arcs, fixed
+   * - slow
+     - 618 / 614
+     - 363.4 rise, 393.1 fall
+     - 171.6 rise, 179.6 fall
+     - 0
+   * - typical
+     - 618 / 614
+     - 319.9 rise, 364.3 fall
+     - 119.1 rise, 120.6 fall
+     - 0
+   * - fast
+     - 618 / 614
+     - 303.9 rise, 352.2 fall
+     - 89.6 rise, 92.2 fall
+     - 0
+
+The four ``scan_en`` arcs are the only change in the models, and every other arc's table is
+the same to the last digit. The LEF, the netlist and both hand-off SDCs are the same files.
+The check was not run through ``make views`` or ``make eco-views`` themselves, because the
+layout's results were read from another build folder, and the models were not timed in a
+subsystem.

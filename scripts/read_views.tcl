@@ -45,6 +45,10 @@ set interfaces {
 set hold_uncertainty 8
 set output_load 10
 
+# ports that func holds at 0 by case analysis, and the scan chain on reg_clk
+set held_ports {scan_en scan_mode}
+set register_chain 7
+
 proc matches {name patterns} {
   foreach pattern $patterns {
     if {[string match $pattern $name]} {
@@ -198,6 +202,27 @@ if {![info exists ::env(VIEW_MODE)]} {
     if {[lsort $signal_pins] ne [lsort $lef_pins]} {
       fail "vdp_$corner.lib and vdp.lef do not hold the same pins"
     }
+
+    # scan ports: no arc on a held port, and each chain port against its chain's clock alone
+    set held_arcs 0
+    set chain_arcs 0
+    dict for {index timing} $arcs {
+      set pin [dict get $timing pin]
+      set related [dict get $timing related]
+      set type [expr {[dict get $timing type] eq "" ? "combinational" : [dict get $timing type]}]
+      if {$pin in $held_ports || $related in $held_ports} {
+        set held [expr {$pin in $held_ports ? $pin : $related}]
+        fail "vdp_$corner.lib: $pin has a $type arc against $related, but func holds $held at 0"
+        incr held_arcs
+      } elseif {[regexp {^scan_(?:in|out)\[(\d+)\]$} $pin -> chain]} {
+        set clock [expr {$chain == $register_chain ? "reg_clk" : "clk"}]
+        if {$related ne $clock} {
+          fail "vdp_$corner.lib: $pin has a $type arc against $related, not $clock"
+        }
+        incr chain_arcs
+      }
+    }
+    puts "$corner: $held_arcs arcs on [join $held_ports { or }], $chain_arcs on the scan chain ports"
 
     # The budgets count from the mean clock arrival, taken here as the midpoint of the model's
     # early and late clock tree paths.

@@ -1,0 +1,10 @@
+# Setup repair on the global routes can leave a net over the slew limit that design repair had
+# met (a scan_en branch of 99 loads at 403 ps in the first release 1.2 layout), so design repair
+# runs once more before detailed routing.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design_helper
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators
