@@ -77,8 +77,9 @@ bench run is named by its plusargs.
        reset is asserted. The scalar and packed registers, which a reset
        keeps, are clocked only by their writes, because an open gate would
        load them from their data inputs.
-     - bench run ``test=resets`` from a randomized state, and the sign-off
-       gate-level runs from random starts
+     - bench runs ``test=resets`` from a randomized state and
+       ``test=reset_state`` (registers kept through each reset), and the
+       sign-off gate-level runs from random starts
    * - R7
      - A port completes a handshake in the first cycle of reset, and a
        status read during a core reset returns cleared data.

@@ -82,7 +82,8 @@
       "+test=ring_wait +cases=build/eco/src/tests/cases",
       "+test=lanes +cases=build/eco/src/tests/cases",
       "+test=isa +cases=build/eco/src/tests/cases",
-      "+test=syntax +cases=build/eco/src/tests/cases"
+      "+test=syntax +cases=build/eco/src/tests/cases",
+      "+test=reset_state +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/spec.rst",
