@@ -1,9 +1,9 @@
 # Setup repair on the global routes can leave a net over the slew limit that design repair had
 # met (a scan_en branch of 99 loads at 403 ps in the first release 1.2 layout), so design repair
-# runs once more before detailed routing. Global routes read the slew of the long scan_en
-# branches up to 30% under the extracted layout (256 ps at the estimate came to 329 ps on a branch
-# of 92 loads in the second layout), so this pass keeps 35% of the limit in reserve.
-set ::env(SLEW_MARGIN) 35
+# runs once more before detailed routing. Global routes read the long scan_en branches short:
+# 208 ps at the estimate came to 322 ps on a branch of 92 loads and 196 um, so this pass keeps
+# half of the limit in reserve.
+set ::env(SLEW_MARGIN) 50
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_helper

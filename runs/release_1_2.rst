@@ -77,3 +77,39 @@ reads the same way right after the clock tree: ``flow/shift_hold.tcl`` reads
 delay cell at the loads of each input under 18 ps. On that database it added 16 cells and
 raised the worst input from -13.76 to +18.08 ps on placement parasitics. ``make signoff`` now
 runs both shift-hold readings of the views as own checks.
+
+Second layout
+-------------
+
+The same clone, fast-forwarded to commit ``f1a5155`` (the two flow changes and the views fix),
+rebuilt the layout from the clock tree on. ``flow/shift_hold.tcl`` added 16 delay cells, as in
+the trial. The second design repair on the global routes found 4 nets over the limit and put 3
+buffers on them, and detailed routing ended with no violation. The flow's final report read
++6.98 ps of setup and no hold miss, but 17 ``SE`` pins still over the slew limit, all on one
+``scan_en`` branch::
+
+   u_cavlc.g_staging[8].u_gate.u_icg_1/SE  320.00  329.22   -9.22 (VIOLATED)
+   u_cavlc.g_staging[6].element_q[3]$_DFF_P_/SE  320.00  329.12   -9.12 (VIOLATED)
+
+The branch (``net6691``, 92 loads, 66.6 um, from the ``BUFx10`` ``place6700``) had met the
+second repair's 256 ps (20% of the limit in reserve) on the global routes, so those routes read
+it about 30% short. The second repair now keeps 35% in reserve (``flow/grt_post.tcl``), and the
+layout was rebuilt from global route at commit ``d4caf0f``. The sign-off was not run on the
+second layout.
+
+Third layout
+------------
+
+At ``d4caf0f`` the second repair, with 35% in reserve, found 130 nets over 208 ps on the global
+routes, resized 57 cells and put 114 buffers on 87 nets. Detailed routing ended clean, and the
+flow's final report read +7.54 ps of setup and no hold miss, but 8 pins still over the slew
+limit, the ``SE`` pins of the eight packed-register clock gates::
+
+   u_core.u_packed_regs.g_register[2].u_gate.u_icg/SE  320.00  322.18   -2.18 (VIOLATED)
+
+Their net (``net11540``, 92 loads, 196 um, from the ``BUFx24`` ``wire11549``, itself behind two
+more ``BUFx24`` on nets of 84 loads and 257 um and of 12 loads) had met 208 ps on the global
+routes, so the estimate read it about 35% short. Its driver is already the fastest flavour,
+which leaves the flow's flavour-swap ECO nothing to do. The second repair now keeps half of the
+limit in reserve, and the layout was rebuilt from global route. The sign-off was not run on
+the third layout.
