@@ -9,5 +9,13 @@ global_route -start_incremental
 repair_design_helper
 detailed_placement
 global_route -end_incremental
+
+# The resizing of that pass shortened hold paths into the SRAM pins that the hold repair before
+# it had met (-5.88 ps at the fast corner in the fourth layout), so hold is repaired again.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing_helper -hold
+detailed_placement
+global_route -end_incremental
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators

@@ -113,3 +113,16 @@ routes, so the estimate read it about 35% short. Its driver is already the faste
 which leaves the flow's flavour-swap ECO nothing to do. The second repair now keeps half of the
 limit in reserve, and the layout was rebuilt from global route. The sign-off was not run on
 the third layout.
+
+Fourth layout
+-------------
+
+At ``b39824c`` the second repair, with half of the limit in reserve, found 980 nets over 160 ps
+on the global routes, resized 379 cells and put 1,190 buffers on 632 nets. Detailed routing
+ended clean, and the flow's final report read +7.32 ps of setup and no pin over the slew or
+capacitance limits, but 4 hold misses, worst -5.88 ps at the fast corner from
+``u_core.mem_store_q`` to ``u_dmem.u_macro/wd_in[17]``. The flow's ECO read -11.5 ps of hold on
+the routed database and its hold pass reached -3.7 ps with 52 slower cells. The second repair's
+resizing had shortened hold paths that the hold repair before it had met, so hold is now
+repaired again after it, and the layout was rebuilt from global route. The sign-off was not
+run on the fourth layout.

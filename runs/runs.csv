@@ -20,3 +20,8 @@ rel_syntax-2,release 1.1 patch (STATUS.SYNTAX),6_final,65604,192.5x160.4,48.0,9.
 rel_syntax-3,release 1.1 patch (STATUS.SYNTAX),eco_route,,192.5x160.4,48.0,,,,,,,,,,third functional ECO on the rel layout with held patches and the router's rule check after each splice: six routing rounds (121 33 8 2 corner violations against held nets guarded; 8 held nets released at pins beside a changed pin); the stage failed with 2 left; no database written
 rel_syntax-4,release 1.1 patch (STATUS.SYNTAX),6_final,65604,192.5x160.4,48.0,8.4,0.0,0,,11.6,,,0,,fourth functional ECO on the rel layout at 5dbbeb2: 534 nets routed in one round with the held nets near them as FIXED wiring and the rest special; none released; 145 flavour swaps; SIGNOFF FAIL vdp_eco 28 passed; routing failed on one M3 corner spacing (_005562_ and _044462_) that the routing check had listed as a larger-gap reading; drc lvs frozen goals passed (545 nets rerouted)
 rel_syntax-5,release 1.1 patch (STATUS.SYNTAX),6_final,65604,192.5x160.4,48.0,8.4,0.0,0,,11.6,,,0,,fifth functional ECO on the rel layout at bcf87b8 (release 1.1): 534 nets routed in round 1 and 3 again in round 2 for the corners that the routing check guarded; none released; 145 flavour swaps; SIGNOFF PASS vdp_eco 29 passed and --release 30 passed; 545 nets rerouted 0 cells moved; every own check passed
+trial13,release 1.2 (patched copy),5_1_grt,,192.5x160.4,48.0,-0.98,-4.37,,,,,0,,,release 1.2 RTL to global route at 6 threads; the rel12 runs read the same figures there at 8; release 1.0 rebuilt on this machine read -2.45 and -7.29
+rel12-1,release 1.2 (patched copy),6_final,,192.5x160.4,48.0,14.3,0.0,0,,10.8,,0,,8999.3,first release 1.2 layout from synthesis at 37e8527 (55 min to the views); sign-off timing passed; electrical FAIL on one scan_en branch at 423.5 ps of slew; hand-off shift hold -5.00 ps with the kit Liberty
+rel12-2,release 1.2 (patched copy),6_final,,192.5x160.4,48.0,7.0,0.0,0,,,,0,0,,rebuilt from the tree at f1a5155 with 16 shift-hold delay cells and a second design repair at 20% reserve; 17 SE pins at up to 329.2 ps of slew in the flow report; not signed off
+rel12-3,release 1.2 (patched copy),6_final,,192.5x160.4,48.0,7.5,0.0,0,,,,0,0,,rebuilt from global route at d4caf0f with 35% reserve; the 8 packed-register gate SE pins at up to 322.2 ps of slew in the flow report; not signed off
+rel12-4,release 1.2 (patched copy),6_final,,192.5x160.4,48.0,7.3,0.0,0,,-5.9,,0,0,,rebuilt from global route at b39824c with half the slew limit in reserve (1190 buffers); no slew miss; 4 hold misses in the flow report (worst -5.88 ps into the data memory); not signed off
