@@ -291,7 +291,8 @@ arc whose pin or related pin is ``scan_en`` or ``scan_mode``, and on a ``scan_in
 ``scan_out`` arc against another clock than its chain's (``reg_clk`` for chain 7, ``clk`` for
 the others).
 
-Both were tried on the routed layout of run ``rel12``. The views written there by the
+Both were tried on the first routed layout of run ``rel12`` (commit ``37e8527``, section First
+layout of the release 1.2 record). The views written there by the
 previous script, read back with the new check, failed at every corner::
 
    FAIL vdp_slow.lib: scan_en has a hold_rising arc against clk, but func holds scan_en at 0
@@ -307,7 +308,7 @@ read-views`` on them ended ``PASS read-views``, with ``0 arcs on scan_en or scan
 the scan chain ports`` at each corner. A copy of the fixed slow model with a hold arc added
 on ``scan_mode`` and one ``scan_in[0]`` arc moved to ``reg_clk`` failed on both.
 
-.. list-table:: Models of run rel12 from the previous and the fixed script
+.. list-table:: Models of the first rel12 layout from the previous and the fixed script
    :header-rows: 1
 
    * - Corner
