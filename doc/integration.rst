@@ -41,9 +41,15 @@ commit records the sign-off command's run on the same database.
        checks and the record written; the release run SIGNOFF PASS, 30; at
        ``612fcdc`` the whole ``make signoff`` on the same layouts, SIGNOFF
        PASS at both levels
+   * - ``rel12``
+     - ``ea82cc9``
+     - ``ea82cc9``
+     - release 1.2, a new layout: SIGNOFF PASS, 28 checks; three own checks
+       missed (not signed off); no release run
 
-Figures of release 1.0 name run r12 (or ``rel``, where they are equal), and those
-of release 1.1 the run ``rel_syntax`` (section Release 1.1).
+Figures of release 1.0 name run r12 (or ``rel``, where they are equal), those of
+release 1.1 the run ``rel_syntax`` (section Release 1.1), and those of release
+1.2, the current hand-off, the run ``rel12`` (section Release 1.2).
 
 Hand-off views
 ==============
@@ -453,6 +459,91 @@ block's worst setup path starts at an SRAM, as the table shows.
 
 The paths through the permute unit are given with the stages of the worst one
 in the record Permute paths.
+
+Release 1.2
+===========
+
+Release 1.2 is a new layout of the repaired RTL in release 1.0's outline,
+with the same pins and pin order (specification, section Releases). It keeps
+``STATUS.SYNTAX`` of release 1.1. For the subsystem it changes:
+
+* a word that a sender holds on ``bs_`` or ``rf_`` with valid high through
+  ``rst_n`` is taken after the release and dropped, so a sender raises valid
+  for a new word no earlier than the fourth ``clk`` edge after ``rst_n`` rises
+  (interface document, section Ports at a reset);
+* the scalar and packed registers keep their values through every reset, and
+  MBOX0 to MBOX3 read 0 after ``rst_n`` (interface document, section State
+  after a reset);
+* every view: the netlist, the SPEF, the chains, the models, the reference
+  registers of the hand-off SDCs and the port figures are those of run
+  ``rel12`` and differ from release 1.1's;
+* the Liberty models carry no arc on ``scan_en`` or ``scan_mode``;
+* 16 delay cells (``shift_hold*``), each at the loads of one input, so that
+  the hand-off ``shift.sdc`` read with the kit's Liberty meets the 10 ps hold
+  margin at the fast corner.
+
+Release 1.2 is not signed off: the sign-off command passed on the layout of
+run ``rel12`` (commit ``ea82cc9``), but the project's clock tree report reads
+the ``clk`` skew and eight pixel port registers just outside the
+specification's limits at the slow corner, and the layout check finds 107
+permute cells outside the fence (README, section Status). Its main figures,
+next to release 1.1's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+     - Limit
+   * - setup, ``func``, slow / typical / fast (ps)
+     - +8.4 / +227.6 / +321.9
+     - +9.5 / +212.6 / +289.0
+     - 0
+   * - hold, both modes, slow / typical / fast (ps)
+     - +28.6 / +18.4 / +11.6
+     - +27.8 / +17.5 / +11.0
+     - 10 at the fast corner
+   * - ``clk`` mean register arrival, slow / typical / fast (ps)
+     - 279.3 / 210.8 / 171.5
+     - 278.7 / 210.5 / 171.5
+     - reported
+   * - ``clk`` latest sink, skew, slow (ps)
+     - 329.9, 67.9
+     - 327.7, 80.9
+     - 350, 80
+   * - ``clk`` port registers from the mean, slow (ps)
+     - +27.3
+     - +31.2
+     - 30
+   * - ``reg_clk`` port registers from the mean, slow (ps)
+     - +9.5
+     - +10.2
+     - 30
+   * - shift hold from the views, fast, kit Liberty / matched (ps)
+     - +12.38 / +11.56
+     - +12.86 / +11.00
+     - 10
+   * - IR drop, ``VDD``
+     - 2.52%
+     - 2.53%
+     - 3%
+   * - power on the workload, typical corner (mW)
+     - 50.01
+     - 50.03
+     - reported
+   * - placed cells
+     - 65,604
+     - 65,591
+     - 100,000
+
+In release 1.2 chains 0 and 3 hold 1095 flops and invert, chains 1, 2, 4, 5
+and 6 hold 1094 and do not, and chain 7 holds 121 on ``reg_clk`` and inverts,
+as the scan shift simulation of the ``rel12`` netlist saw them.
+
+The figures in the sections above this one are release 1.0's (run r12), and
+those of release 1.1 are in the next section and in the ECO's run record.
 
 Release 1.1
 ===========

@@ -126,3 +126,89 @@ the routed database and its hold pass reached -3.7 ps with 52 slower cells. The 
 resizing had shortened hold paths that the hold repair before it had met, so hold is now
 repaired again after it, and the layout was rebuilt from global route. The sign-off was not
 run on the fourth layout.
+
+Fifth layout and its sign-off
+-----------------------------
+
+At ``ea82cc9`` the second repair did as in the fourth layout, and the hold repair after it
+found 88 endpoints under the flow's 16 ps margin and put 58 hold buffers on them. Detailed
+routing ended clean; the flow's ECO read -31.3 ps of setup and +6.9 ps of hold on the routed
+database and reached +9.5 and +11.0 ps with 275 flavour swaps, and the final report had no
+setup, hold, slew or capacitance miss. ``make signoff FLOW_VARIANT=rel12 SIGNOFF_ARGS=--record``
+at ``ea82cc9`` then found every stage up to date by the content of its inputs and ran the
+sign-off and the own checks in 24 minutes::
+
+   SIGNOFF PASS vdp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+   FAIL signoff: clock_tree_func_slow clock_tree_shift_slow utilization
+
+.. list-table:: Own checks of the fifth layout
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift
+     - PASS, chains 0 to 6 of 1094 or 1095 flops on ``clk`` and chain 7 of 121 on ``reg_clk``
+   * - four-state reset run
+     - PASS
+   * - clock tree, typical and fast corners, both modes
+     - PASS
+   * - clock tree, slow corner
+     - FAIL in both modes: ``clk`` skew 80.9 ps against 80 (``u_core.u_packed_regs``
+       ``g_register[6].u_gate.u_icg_2/CLK`` at 246.8 ps to ``g_register[4].value_q[113]/CLK``
+       at 327.7 ps), and in ``func`` 8 pixel port registers at +30.2 to +31.2 ps from the
+       mean (295.2 ps) against 30
+   * - Vt mix
+     - PASS, 16.37% SLVT
+   * - permute paths
+     - PASS, worst +9.5 ps, 7.6% of delay in wire, no overflow
+   * - exception report
+     - PASS in both modes
+   * - views read back
+     - PASS, no arc on ``scan_en`` or ``scan_mode`` in the models
+   * - layout check
+     - FAIL: 107 of the 4,404 permute cells are not in the fence's group
+   * - equivalence with release 1.0's RTL
+     - PASS, only the 46 changed points differ, 3 flops added
+   * - shift hold from the views
+     - PASS, +12.86 ps with the kit's Liberty, +11.00 ps matched to the sign-off
+
+.. list-table:: Sign-off figures, release 1.1 (``rel_syntax``) and release 1.2 (``rel12``)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - setup, slow (ps)
+     - +8.4
+     - +9.5
+   * - hold, fast, both modes (ps)
+     - +11.6
+     - +11.0
+   * - ``clk`` latest sink and skew, slow, own report (ps)
+     - 329.9, 67.9
+     - 327.7, 80.9
+   * - ``clk`` port registers from the mean, slow, own report (ps)
+     - +27.3
+     - +31.2
+   * - IR drop
+     - 2.52%
+     - 2.53%
+   * - power (mW)
+     - 50.01
+     - 50.03
+   * - placed cells
+     - 65,604
+     - 65,591
+
+The skew and the port registers were met by every earlier layout of the same tree (release
+1.0 read 68.4 and +27.6 ps). The earliest sink is a packed-register clock gate whose ``SE``
+net the second repair rebuilt, and the mean moved from 278.6 to 295.2 ps of late arrival, so the
+repairs after global route are the first place to look; this was not traced further. The
+fence's missing cells are most likely the buffers of ``flow/grt_post.tcl``, which runs after
+``flow/fence_members.tcl`` puts new permute cells into the fence; that was not checked cell by
+cell. The run's ``runs/signoff.csv``, ``runs/permute_paths.txt`` and ``runs/exceptions.txt``
+were not committed, because the run failed its own checks, and ``--release`` was not run.
+
+Fresh clones of ``6e23e2e``, ``d4caf0f`` and ``b39824c`` had each started ``make signoff`` from
+an empty build folder, and each was stopped when its layout was superseded, so no whole ``make signoff`` from synthesis in one
+clone of one commit was made for release 1.2.

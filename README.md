@@ -10,73 +10,94 @@ registers serve them. The block is hardened as one flat ASAP7 macro with six SRA
 
 <img src="runs/vdp_routed.png" alt="routed vdp" width="600">
 
-The picture is the signed-off GDS of run r12, drawn by `make routed-image` on M2 to M7 (M2
-blue, M3 red, M4 green, M5 orange, M6 purple, M7 cyan). The reference buffers and instruction
-memories stand on the west side, the data memory on the south edge west of center, the
-coefficient buffer on the north edge east of center, and the permute fence at the center.
+The picture is the signed-off GDS of release 1.0 (run r12), drawn by `make routed-image` on
+M2 to M7 (M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 cyan). The reference buffers and
+instruction memories stand on the west side, the data memory on the south edge west of center,
+the coefficient buffer on the north edge east of center, and the permute fence at the center.
 `runs/vdp_placed.png` (`make layout-image` on the final database of r12) shows the cells by
 unit: permute red, the rest of the core blue, CAVLC green, transform purple, interpolator
 orange, reference fill brown, pixel FIFO pink, register-port bridge cyan, and the fence
 outlined. Gates that synthesis named by number take the unit of most of their neighbours.
+`runs/rel12_routed.png` is the GDS of release 1.2's layout (run `rel12`), drawn the same way,
+with the same macros in the same places.
 
 ## Targets
 
-Figures come from the closing run r12, built from synthesis in a fresh build folder and
-signed off by `make signoff FLOW_VARIANT=r12 SIGNOFF_ARGS=--record` at commit `d9444cc`. Its
-stages up to detailed routing ran at `bb56805`, and the ECO and the stages after it again at
-`d9444cc`, after the ECO's shift pass had crashed (`runs/signoff.rst`). `runs/signoff.csv` is
-its record. The SRAMs have typical views only, so the paths that touch them are estimates at
-the slow and fast corners.
+Figures come from run `rel12`, release 1.2, whose layout a fresh clone with an empty build
+folder built from synthesis and rebuilt from the stages whose inputs later commits changed, and
+`make signoff FLOW_VARIANT=rel12 SIGNOFF_ARGS=--record` at commit `ea82cc9` judged it
+(`runs/release_1_2.rst`). That run did not pass every own check, so its record was not
+committed, and `runs/signoff.csv`, `runs/permute_paths.txt` and `runs/exceptions.txt` keep
+release 1.0's.
+The SRAMs have typical views only, so the paths that touch them are estimates at the slow and
+fast corners.
 
-| Target | Requirement | Measured (r12) | Status |
+| Target | Requirement | Measured (release 1.2, `rel12`) | Status |
 |---|---|---|---|
-| clk setup, slow corner | met at 1122 ps | +9.9 ps | met |
-| hold, every corner and mode | at least 10 ps, the integration margin | +11.3 ps at the fast corner in both modes (+32.9 slow, +22.0 typical) | met |
-| shift mode setup | met at 10000 ps | +3356 ps | met |
-| clk insertion delay, mean register arrival | reported for the subsystem | 278.6 ps slow, 210.3 typical, 171.1 fast | reported |
-| latest clk sink | at most 350 ps | 329.6 ps slow, 249.8 typical, 204.3 fast | met |
-| clk skew, SRAM pins included | at most 80 ps | 68.4 ps slow, 52.4 typical, 44.1 fast | met |
-| clk port registers against the mean | within 30 ps | +27.6 ps slow (`u_pixel_fifo.px_data[108]`), +20.5 typical, +16.8 fast | met |
-| reg_clk port registers against the mean | within 30 ps | +9.5 ps slow (`u_reg_bridge.reg_rdata[21]`), +8.1 typical, +7.4 fast | met |
-| clock-pin slew, every pin of both trees | 80 ps, 60 ps at the typical corner | 57.9 ps slow, 51.6 typical, 49.1 fast | met |
-| slew, every net | Liberty's 320 ps | 294.1 ps worst | met |
+| clk setup, slow corner | met at 1122 ps | +9.5 ps | met |
+| hold, every corner and mode | at least 10 ps, the integration margin | +11.0 ps at the fast corner in both modes (+27.8 slow, +17.5 typical) | met |
+| shift mode setup | met at 10000 ps | +3420 ps | met |
+| clk insertion delay, mean register arrival | reported for the subsystem | 278.7 ps slow, 210.5 typical, 171.5 fast | reported |
+| latest clk sink | at most 350 ps | 327.7 ps slow, 247.8 typical, 202.4 fast | met |
+| clk skew, SRAM pins included | at most 80 ps | 80.9 ps slow, 59.4 typical, 47.3 fast | missed at the slow corner |
+| clk port registers against the mean | within 30 ps | +31.2 ps slow (`u_pixel_fifo.px_data[62]` and 7 more over 30), +24.4 typical, +20.7 fast | missed at the slow corner |
+| reg_clk port registers against the mean | within 30 ps | +10.2 ps slow (`u_reg_bridge.write_data_q[18]`), +7.9 typical, +6.8 fast | met |
+| clock-pin slew, every pin of both trees | 80 ps, 60 ps at the typical corner | 71.5 ps slow, 59.7 typical, 54.9 fast (`clkbuf_sram_5/A`) | met |
+| slew, every net | Liberty's 320 ps | no pin over the limit (sign-off electrical check) | met |
 | routing | M1 to M7, M8 and M9 power only, clean | no open, short or rule miss, nothing above M7; DRC and LVS pass | met |
-| static IR drop | at most 3% a rail | 2.52% VDD (17.7 mV), 2.33% VSS (16.3 mV) | met |
-| power, workload at TT | reported | 50.0 mW, of which 41.2 mW in the SRAMs (15.2 mW from their Liberty, 26.0 mW assumed) | reported |
-| SLVT share | at most 35% of cells | 15.27% | met |
-| die | 194.67 x 162.54 um, fixed at RTL freeze | 194.67 x 162.54 um, 31,641.7 um2 | met |
-| starting utilization | 48%, 1.2:1, wider than tall | 48.02%, core 192.51 x 160.38 um | met |
-| standard cells | estimate about 50,000, ceiling 100,000 | 61,165 synthesized, 65,234 placed; the estimate is exceeded by 22%, at 4 lanes, the setting nearest it | within the ceiling |
-| permute unit paths | recorded | worst +9.9 ps, 11.3% of delay in wire, no overflow | `runs/permute_paths.rst` |
-| transform rate | at most 2.0 cycles a block | 2.000 | met |
-| luma rate | at least 1.0 pixel a lane a cycle | 4.000 at 4 lanes | met |
-| coverage | 90% of lines and branches | 100% lines, 99.78% branches | met |
+| static IR drop | at most 3% a rail | 2.53% (17.7 mV) | met |
+| power, workload at TT | reported | 50.0 mW, of which 41.2 mW in the SRAMs | reported |
+| SLVT share | at most 35% of cells | 16.37% | met |
+| die, pins, pin order | 194.67 x 162.54 um, fixed at RTL freeze | 194.67 x 162.54 um, the pin placement of release 1.0 and `flow/pixel_pin_order.txt` | met |
+| standard cells | ceiling 100,000 | 60,517 synthesized, 65,591 placed | within the ceiling |
+| permute unit paths | recorded | worst +9.5 ps, 7.6% of delay in wire, no overflow | recorded in the run |
+| transform rate, luma rate | at most 2.0 cycles a block, at least 1.0 pixel a lane a cycle | 2.000, 4.000 at 4 lanes | met |
+| coverage | 90% of lines and branches | 100% lines, 99.79% branches | met |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | met |
 
 ## Status
 
-Release 1.0 and release 1.1 are signed off (section Release 1.1 for the second). On the
-layout of r12 a whole `signoff run signoff/vdp.toml` ended `SIGNOFF PASS vdp: 28 passed`, in both modes (`func`, `shift`) at the slow, typical and fast corners. The block
-is flat, so there is no hierarchy to time flat. The project's own checks in the same
-`make signoff` all passed: the scan shift simulation of all eight chains on the final netlist,
-the four-state reset run, the clock tree report in both modes at every corner, the Vt mix,
-the permute-path record, the exception report, the integrator's reading of the views
-(`make read-views`), and the layout check of utilization, outline, macros, pins and chains.
-The run and what its checks left out are in `runs/signoff.rst`.
-
-Against r10, the last signed-off run before it, r12 was built from synthesis with the outline
-as constants, port registers found by their whole fan-in, a second early-register pass, hold
-repaired to 16 ps, and an ECO that also speeds up the clock cells behind late port registers
-and repairs shift-mode hold from the test inputs. Hold rose from +5.3 to +11.3 ps, the
-reg_clk acknowledge flop from -34.6 ps to inside the window, and the clock-pin slew is now held
-to 80 ps. The price was about 2,500 more hold buffers (4,396 against 1,879), 2.9% more cell area, and a
-latest sink 10.5 ps later at the slow corner.
+Release 1.2 is not signed off. On its layout (run `rel12`) the whole `signoff run
+signoff/vdp.toml` ended `SIGNOFF PASS vdp: 28 passed; not applicable: lock, frozen, antenna,
+rebuilt, levels, record`, in both modes at the slow, typical and fast corners, but the
+project's own checks in the same `make signoff` failed on three counts, all listed in
+`signoff/pending`: the clock tree report reads 80.9 ps of `clk` skew at the slow corner against
+80, and 8 pixel port registers at up to +31.2 ps from the mean against 30, and the layout check
+finds 107 permute cells outside the fence. Every other own check passed: scan shift of all
+eight chains, the four-state reset run, the clock tree at the typical and fast corners, the Vt
+mix, the permute paths, the exception report, the views read back, the equivalence with
+release 1.0's RTL and both shift-hold readings of the views (+12.86 ps plain, +11.00 ps
+matched). `--release` was not run. Releases 1.0 and 1.1 stay signed off (section Releases 1.0
+and 1.1), and release 1.1 remains the signed-off hand-off.
+The runs are in `runs/release_1_2.rst`.
 
 Open, in `signoff/pending`:
 
+* the three own-check misses of release 1.2 above (`clock_tree_skew`,
+  `clock_tree_port_registers`, `layout_fence`)
 * mutant 111 survives. The pld stall keeps every reader of the changed operand out of EX, and
   the only port that the mutant reaches is `px_data` for one cycle inside a core reset, with
   `px_valid` low, where the interface gives no value (`tb/README.md`, section Mutant 111).
+
+Weaknesses found and not mended:
+
+* a second mutant draw (`--seed 2`) left five survivors in release 1.0 logic, which have no
+  better test yet: 21 and 25 in the transform unit, 23 (`u_reg_reset_to_core.stage3_q` stuck
+  at 1, so no test sees the core side of the bridge held idle by `reg_rst_n`), 90 in
+  `id_valid_q` and 92 on the permute unit's operand gate enable; the sign-off's own draw passes
+  its bars
+* the discard flag of each port is also cleared when valid falls, which only a sender that
+  breaks the transfer rule can reach, so no test covers it
+* MBOX0 to MBOX3 after a reset are checked at the register port, not with `vget`
+* the bench sweeps the first valid edge after the release (edges 2 and 3 dropped, 4 and 5
+  taken) with the reset synchronizer resolving early; the late case of Ports at a reset cannot
+  occur in simulation
+* `eco/equivalence.sh` proves the three added flops only tied to 0 and to 1, and leaves their
+  set and clear logic to the bench
+* the model constraints written next to each Liberty model (`func_CORNER.model.sdc` in the
+  views' `flow/` folder) still hold the branch on `SCAN_EN_FREE`
+* `scripts/read_views.tcl` names the held ports and the register-port chain itself, so a change
+  to `func.sdc` needs one there too
 
 Left out by the checks, and not signed off by them:
 
@@ -84,22 +105,88 @@ Left out by the checks, and not signed off by them:
   slow and fast corners, and their power is their Liberty figure plus the specification's
   assumed 26 mW
 * the kit's DRC deck runs on a fifth of the die's 10 um windows (68 of 340), as the sign-off
-  defines the check, and 21,571 markers in 18 rules that stock blocks also break were not
-  judged
+  defines the check, and the markers in rules that stock blocks also break were not judged
 * the kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins, and no
   device was extracted
 * the IR drop is static, with each rail fed at its nine M9 pins
-* RVT is 64.1% of cells, although the plan names LVT as the main flavour
 * CYCLE is not modelled, and the workload fills 1016 of the 1024 instruction words
 * the reset crossing of `rst_n` in shift mode is listed with a reason, and the crossings check
   does not verify it
-* in `shift`, an OpenSTA session with the kit's Liberty passes no clock through a clock gate
-  whose SE is held at 1, so the hand-off `shift.sdc` read that way reads hold on the register
-  port inputs below the sign-off's (`runs/views.rst`)
+
+## Release 1.2
+
+Release 1.2 mends three faults of release 1.1 and keeps its `STATUS.SYNTAX`
+(`doc/spec.rst`, section Releases):
+
+* a core reset no longer loads one value into every scalar register: the clock gates of the
+  scalar and packed registers open only for their writes, so both keep their values through
+  any reset, as the interface document's State after a reset gives
+* `xldc` with an odd `pd` interlocks its second destination, `(pd + 1) mod 8`, for readers and
+  later writers, and `pd` may be odd
+* a word that a sender holds on `bs_` or `rf_` with valid high through a core reset is taken
+  after the release and dropped, so the first request posted after the reset starts at ring
+  word 0 and the next stream's first bit is the first that a decode reads (interface document,
+  Ports at a reset)
+
+The RTL and the bench of release 1.0 are locked, so the three mends are the patch
+`eco/repair_rtl.patch`, applied after release 1.1's `eco/rtl.patch` to the copy that `make
+source` lays under `build/eco/src`, with the bench patch `eco/repair_bench.patch`. Copied into
+the routed database as release 1.1 was, the changed cones came to 2,544 gates, against 379 for
+release 1.1, because the new destination flops feed the core's issue logic. Release 1.2 is
+therefore laid out anew from synthesis of the patched copy, with release 1.0's flow, outline,
+macros, pins and pin order, and two flow changes that its first layout asked for
+(`runs/release_1_2.rst`): a second design repair after setup repair on the global routes, with
+half of the slew limit in reserve and hold repaired again after it, which cleared `scan_en`
+branches at up to 423 ps of slew, and delay cells after the clock tree at the inputs that shift
+mode reads short in OpenSTA with the kit's Liberty. `eco/equivalence.sh`
+proves the patched RTL equal to release 1.0's everywhere but the 46 points that the two
+releases change, with three added flops.
+
+For the integrator:
+
+* no port, pin, pin order, outline or register address changes
+* a word held on `bs_` or `rf_` through `rst_n` is lost; a sender offers a new word no earlier
+  than the fourth `clk` edge after `rst_n` rises (interface document, Ports at a reset)
+* the interface document now gives MBOX0 to MBOX3 as cleared by a core reset, as the block has
+  always done, and closes six cases that it had left open
+* every view is new: the layout is rebuilt, so the netlist, the SPEF, the chains, the models and
+  the port figures all differ from release 1.1's (`doc/integration.rst`, section Release 1.2)
+* the Liberty models are written under `func.sdc` as signed off, with `scan_en` held at 0, so
+  they no longer carry arcs on `scan_en`, and `make read-views` fails a model that does
+
+Open for release 1.2:
+
+* the sign-off of release 1.2: the three own-check misses under Status, with their likely
+  cause in the design and hold repairs after global route (`flow/grt_post.tcl`), which a next
+  layout must mend; `--release` not run, and the run's records not committed
+* no whole `make signoff` from synthesis in one fresh clone of one commit: the clone of run
+  `rel12` started empty at `37e8527` and rebuilt from the clock tree at `f1a5155` and from
+  global route at `d4caf0f`, `b39824c` and `ea82cc9`, each by the content of its stage inputs;
+  on this machine the flow takes 55 minutes to the views and the sign-off with the own checks
+  24 minutes
+* the second design repair keeps half of the slew limit in reserve and put 1,190 buffers on
+  632 nets, because the global routes read the long `scan_en` branches up to 35% short; a
+  `scan_en` distribution built for it would cost fewer cells
+* the shift-mode delay cells are sized on placement parasitics with 8 ps over the margin
+* the body of `doc/integration.rst` still gives release 1.0's figures (run r12), and its
+  section Release 1.2 gives the main figures of run `rel12`
+
+## Releases 1.0 and 1.1
+
+Release 1.0 is the signed-off layout of run r12, built at commit `d9444cc`, with the documents
+and records of commit `e3f7ba2` (`runs/signoff.rst`); a fresh clone of `e3f7ba2` rebuilt it from
+synthesis with equal figures. Release 1.1 added `STATUS.SYNTAX` as a functional ECO on the
+routed layout of release 1.0 (run `rel_syntax`), signed off at commit `612fcdc`
+(`runs/eco/syntax.rst`). The ECO scripts, `eco/eco.mk` and `signoff/vdp_eco.toml` stay in the
+tree, outside the build and CI: `make signoff FLOW_VARIANT=rel` at commit `4d08736` builds
+release 1.0 and then the release 1.1 ECO on it. Release 1.2, once signed off, replaces both
+layouts. Their models carry `scan_en` arcs, and their bench lacks the tests of the three mends
+above.
 
 ## RTL freeze
 
-The RTL is frozen as it stands since commit `62e0230`. The outline was derived once from the
+The RTL of release 1.0 is frozen as it stands since commit `62e0230` and locked (`rtl/`, `tb/`);
+later releases change it only by the patches in `eco/`. The outline was derived once from the
 48% start and the 1.2:1 ratio over the frozen RTL's synthesized area, and the floorplan takes
 it as constants since then:
 
@@ -108,153 +195,8 @@ it as constants since then:
 | die | 194.67 | 162.54 | 31,641.7 |
 | core | 192.51 | 160.38 | 30,874.8 |
 
-After the freeze an RTL change needs a reason from a report, a review finding or a failing
-test. None was made.
-
-## Release 1.0
-
-Release 1.0 is the signed-off layout of run r12, built at commit `d9444cc`, with the documents
-and records of commit `e3f7ba2`. `signoff run signoff/vdp.toml -D variant=r12 --release` on
-that layout ended `SIGNOFF PASS vdp: 29 passed; not applicable: frozen, antenna, rebuilt,
-levels, faults`, its record check passing against `runs/signoff.csv`.
-
-The release holds no built file. `make signoff FLOW_VARIANT=NAME` (or `make views`) builds
-the hand-off views into `build/views/NAME/`, and `doc/integration.rst` describes them:
-
-| View | File |
-|---|---|
-| GDS | `vdp.gds` |
-| abstract LEF, M9 supply straps as pins | `vdp.lef` |
-| Liberty at the slow, typical and fast corners | `vdp_slow.lib`, `vdp_typical.lib`, `vdp_fast.lib` |
-| scan-inserted netlist, and its chain list | `vdp.v`, and `scan_chains.txt` in the run's results |
-| parasitics | `vdp.spef` |
-| stand-alone constraints of each mode | `func.sdc`, `shift.sdc` |
-| pixel pin order | `pixel_pin_order.txt` |
-
-What the checks left out is listed under Status: typical-only SRAM views, the DRC deck on a
-fifth of the windows, LVS by tracing the metal to the cells' pins, and static IR drop at the
-M9 pins. `signoff/pending` keeps mutant 111.
-
-Release 1.0 was reproduced from a clean checkout: `make signoff FLOW_VARIANT=rel` on a fresh
-clone of `e3f7ba2`, in an empty build folder and without anything outside the clone, ran from
-synthesis in about two hours and ended `SIGNOFF PASS vdp: 28 passed; not applicable: lock,
-frozen, antenna, rebuilt, levels, faults`, with the record check passing and every own check
-passing. Its figures equal those above.
-
-A second fresh clone, of commit `0f5391e` (whose `make signoff` builds release 1.0 and then
-the ECO), in an empty build folder and without anything outside the clone, built release 1.0
-from synthesis in about 2.5 hours on this machine and signed it off as run `rel`:
-`SIGNOFF PASS vdp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`,
-the record check passing against `runs/signoff.csv`, and `PASS signoff` with every own check
-passing. Its setup (+9.93 ps), hold (+11.31 ps at the fast corner in both modes), power
-(49.99 mW), IR drop (2.52%) and cell counts (61,165 and 65,234) equal run r12's. The
-clone was fast-forwarded to later commits, which change only `eco/`, `signoff/vdp_eco.toml`
-and the documents, and at commit `bcf87b8` it signed off release 1.0 again and built and
-signed off release 1.1 (section Release 1.1).
-
-## Release 1.1
-
-Release 1.1 adds `STATUS.SYNTAX`, bit 3 of the register port's `STATUS` (address 0x401): it
-is set when a CAVLC instruction decodes a code that no table holds or a count beyond its
-block, stays set over later legal decodes, and is cleared by a core reset and by a `START`
-that starts the core, not by `reg_rst_n` alone (`doc/spec.rst`, section Syntax errors;
-`doc/interface.rst`). Every other result, port and bit is as in release 1.0, and
-`eco/equivalence.sh` proves the patched RTL equal to release 1.0's everywhere but that bit.
-
-It is made as a functional ECO on the routed layout of release 1.0 (`eco/`,
-`runs/eco/syntax.rst`): the released `rtl/`, `tb/` and flow are untouched, the change is a
-patch applied to a copy under `build/eco/src`, and the ECO stage copies the changed
-registers' fan-in cones from the patched synthesis into the release 1.0 database, with the
-outline, pins, pin order, placement and clock tree kept. For the integrator:
-
-* the register map gains `STATUS` bit 3; no port, pin, pin order or outline changes
-* the views are rebuilt from the ECO database into `build/views/FLOW_VARIANT_syntax/`, with
-  the same files as release 1.0; the netlist has 381 more cells and 11 fewer, 145 cells of
-  another threshold flavour, and chain 2 one more flop (`u_cavlc.syntax_error` in the
-  netlist, after `u_core.mbox[3]`), so that chain now has 1095 flops and inverts
-* `doc/integration.rst` gives these changes, the figures below and the readings of shift mode
-
-Release 1.1 is the fifth ECO layout, variant `rel_syntax`, built at commit `bcf87b8` by `make
-eco-signoff FLOW_VARIANT=rel SIGNOFF_ARGS=--record` in the fresh clone of run `rel` (section
-Release 1.0) on that run's release 1.0 layout. Its sign-off ended `SIGNOFF PASS vdp_eco: 29
-passed; not applicable: lock, antenna, rebuilt, levels, record`, and every own check passed
-(`PASS signoff`): scan shift of all eight chains, four-state reset run, clock tree in both
-modes at every corner, Vt mix, permute paths (`runs/eco/permute_paths.txt`), exceptions
-(`runs/eco/exceptions.txt`), the views read back, the layout check, the equivalence of the
-two RTLs, and both readings of shift-mode hold from the hand-off views. `signoff run
-signoff/vdp_eco.toml -D variant=rel -D eco=rel_syntax --release` on the same layout ended
-`SIGNOFF PASS vdp_eco: 30 passed; not applicable: lock, antenna, rebuilt, levels`, its record
-check passing against the `vdp_eco` rows of `runs/signoff.csv`. In the same clone at the same
-commit, `make signoff-checks FLOW_VARIANT=rel SIGNOFF_ARGS=--record` signed off release 1.0
-again (`SIGNOFF PASS vdp: 27 passed`, its figures equal to the committed rows, `PASS signoff`).
-The records and documents of release 1.1 are those of commit `612fcdc`. At that commit, in the
-same clone, `make signoff FLOW_VARIANT=rel SIGNOFF_ARGS=--record` found every stage of both
-levels up to date by the content of its inputs, ran both sign-offs and every own check in
-1 h 53 min, and ended `SIGNOFF PASS vdp: 27 passed`, `SIGNOFF PASS vdp_eco: 29 passed` and
-`PASS signoff` for each level, its records equal to the committed ones.
-
-| Target | Requirement | Measured (release 1.1, `rel_syntax`) | Status |
-|---|---|---|---|
-| clk setup, slow corner | met at 1122 ps | +8.4 ps | met |
-| hold, every corner and mode | at least 10 ps, the integration margin | +11.6 ps at the fast corner in both modes (+28.6 slow, +18.4 typical) | met |
-| shift mode setup | met at 10000 ps | +3344 ps | met |
-| clk insertion delay, mean register arrival | reported for the subsystem | 279.3 ps slow, 210.8 typical, 171.5 fast | reported |
-| latest clk sink | at most 350 ps | 329.9 ps slow, 250.1 typical, 204.5 fast | met |
-| clk skew, SRAM pins included | at most 80 ps | 67.9 ps slow, 52.4 typical, 44.1 fast | met |
-| clk port registers against the mean | within 30 ps | +27.3 ps slow (`u_pixel_fifo.px_data[108]`), +20.3 typical, +16.6 fast | met |
-| reg_clk port registers against the mean | within 30 ps | +9.5 ps slow (`u_reg_bridge.reg_rdata[21]`), +8.1 typical, +7.4 fast | met |
-| clock-pin slew, every pin of both trees | 80 ps, 60 ps at the typical corner | 58.6 ps slow, 52.3 typical, 49.7 fast | met |
-| slew, every net | Liberty's 320 ps | 294.1 ps worst | met |
-| routing | M1 to M7, M8 and M9 power only, clean | no open, short or rule miss, nothing above M7; DRC and LVS pass | met |
-| static IR drop | at most 3% a rail | 2.52% VDD (17.7 mV), 2.33% VSS (16.3 mV) | met |
-| power, workload at TT | reported | 50.0 mW, of which 41.2 mW in the SRAMs | reported |
-| SLVT share | at most 35% of cells | 15.61% | met |
-| die | 194.67 x 162.54 um, fixed at RTL freeze | unchanged (`[frozen]` outline, pins and pin order) | met |
-| standard cells | ceiling 100,000 | 60,672 synthesized (patched RTL), 65,604 placed | within the ceiling |
-| cells added (goal) | 379 of the patch cones and 2 hold cells | 379 and 2 (381 added, 11 removed) | met |
-| cells moved (goal) | 0 | 0 | met |
-| nets rerouted (goal) | at most 546 | 545 | met |
-| permute unit paths | recorded | worst +8.4 ps, 11.3% of delay in wire, no overflow | `runs/eco/permute_paths.txt` |
-| transform rate, luma rate | at most 2.0 cycles a block, at least 1.0 pixel a lane a cycle | 2.000, 4.000 at 4 lanes | met |
-| coverage of the patched RTL | 90% of lines and branches | 100% lines, 99.79% branches | met |
-| mutants of the patched RTL | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | met |
-
-The fifth layout routed the changed nets in two rounds: 534 nets in the first, with every
-held net within 1 um of their guides as `FIXED` wiring and the rest as special wiring, then 3
-of them again for the three corners against held nets that the routing check found, and no
-held net was released. The four layouts before it failed the sign-off or their routing stage
-on causes in the ECO scripts, each fixed there (`runs/eco/syntax.rst`, section Failures on
-the way and one section for each run): the first on the splice, port reads and configuration,
-the second on corner and M4 spacing against held nets that the router did not see, the third
-in its routing stage with 2 corners left after six rounds, and the fourth on one M3 corner
-that the routing check had listed without acting on it.
-
-The shift-mode hold that a plain OpenSTA session reads from the release 1.0 hand-off views
-with the kit's Liberty (+2.06 ps, under the 10 ps margin) is closed in release 1.1: +12.38 ps
-in the same reading (`eco/plain_shift_hold.tcl`), and +11.56 ps in the reading matched to the
-sign-off (`eco/matched_shift_hold.tcl`), which reads +11.31 ps on release 1.0.
-
-Open for release 1.1:
-
-* no single `make signoff` has built both levels from synthesis in one fresh clone of one
-  commit: the clone that built release 1.1 built release 1.0 at `0f5391e`, was fast-forwarded,
-  built the ECO at `bcf87b8` and ran the whole `make signoff` at `612fcdc` on the stages so
-  built; such a run from synthesis takes about 6 h 15 min on this machine (2 h 40 min to
-  release 1.0's views, 45 min for its checks, 2 h 50 min for the ECO and its checks)
-* the new detection gates read the CAVLC window flops directly, so before the flavour swaps
-  26 window endpoints were under 0 ps of setup (worst -20.21 ps, at the enable of
-  `u_cavlc.u_window.u_carry_gate.u_icg`), which 145 swaps recovered; the new logic is not
-  kept off the CAVLC unit's critical nets as the plan asked (an earlier record gave -2.83 ps
-  for the fourth layout, which no kept log shows)
-* the nets-rerouted goal was first written as 535 after development runs had counted the
-  nets that the ECO routes, and raised to 546 after the first sign-off, which also counts the
-  swept gates' nets
-* bench gaps of the new function: the exact EX-cycle read timing is checked in the model
-  only; a set and a clear in the same cycle cannot be seen at the ports; a `clvl` past
-  TotalCoeff that reads 16 zero bits has no case
-* mutant 111 survives on the patched RTL as on release 1.0 (`signoff/pending`)
-* left out by the checks as in release 1.0: typical-only SRAM views, the DRC deck on a fifth
-  of the windows, LVS by tracing the metal to the cells' pins, and static IR drop
+Each change after the freeze has a reason from a report, a review finding or a failing test:
+release 1.1's syntax-error status and release 1.2's three repairs.
 
 ## Use
 
@@ -266,37 +208,36 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs `signoff run signoff/vdp.toml --only lock,design,bench` on release 1.0, lays the
-patched copy of release 1.1 into `build/eco/src/` (`make eco-source`), runs
-`signoff run signoff/vdp_eco.toml --only design,bench,coverage,mutants` on that copy, and
-then the flow through detailed placement with the project's layout check and
-`signoff run --early` on the placed database. `make signoff` builds release 1.0 to GDS and
-its hand-off views, runs the whole sign-off with `signoff/vdp.toml` in both modes at every
-corner, and then the project's own checks: scan shift, four-state reset run, clock tree in
-both modes at every corner, Vt mix, permute paths (`runs/permute_paths.txt`), exceptions
-(`runs/exceptions.txt`), the views read back (`make read-views`), and the layout check. It
-then builds release 1.1 (`make eco-signoff`, below) and signs it off the same way with
-`signoff/vdp_eco.toml`, whose records go to `runs/eco/`. `FLOW_VARIANT` names the build
-folder of release 1.0, `FLOW_VARIANT_syntax` that of release 1.1, and the sign-off reads the
-same variants. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
+It lays the patched copy into `build/eco/src/` (`make source`), runs `signoff run
+signoff/vdp.toml --only lock,design,bench,coverage,mutants` on it, and then the flow through
+detailed placement with the project's layout check and `signoff run --early` on the placed
+database. `make signoff FLOW_VARIANT=NAME` lays the copy, builds it to GDS and its hand-off
+views in `build/views/NAME/`, runs the whole sign-off with `signoff/vdp.toml` in both modes at
+every corner, and then the project's own checks: scan shift of every chain, four-state reset
+run, clock tree in both modes at every corner, Vt mix, permute paths
+(`runs/permute_paths.txt`), exceptions (`runs/exceptions.txt`), the views read back (`make
+read-views`), the layout check, the equivalence with release 1.0's RTL (`make equivalence`)
+and both readings of shift-mode hold from the views (`make shift-hold`).
+`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 
-Other targets: `make model` regenerates `tests/cases/` from the reference model,
-`make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` and `views` run the flow
-stages into `build/flow/`, each again only when the content of its inputs changes, and
-`make timing-report`, `make layout-image` and `make routed-image` read a stage's database or
-the GDS. The route stage ends with the timing ECO of `flow/eco.tcl`, which swaps only cells'
+Other targets: `make model` regenerates release 1.0's `tests/cases/` from the reference model
+(the cases of the patches are in the patches, from the patched generator), `make synth`,
+`floorplan`, `place`, `cts`, `grt`, `route`, `finish` and `views` run the flow stages into
+`build/flow/`, each again only when the content of its inputs changes, and `make
+timing-report`, `make layout-image` and `make routed-image` read a stage's database or the
+GDS. The route stage ends with the timing ECO of `flow/eco.tcl`, which swaps only cells'
 threshold flavours on the extracted routed database, so that no wire moves.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
-| `tb/` | the self-checking testbench, its notes and the SRAM models |
+| `rtl/` | release 1.0's SystemVerilog, one module per file, locked |
+| `tb/` | release 1.0's self-checking testbench, its notes and the SRAM models, locked |
 | `model/` | assembler, instruction-set model, H.264 tables and reference functions |
 | `tests/` | generated cases, the four-state reset run and the scan shift run |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | flow settings and hooks, the pixel pin order |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | sign-off configurations of both releases, locked limits, open items |
-| `eco/` | release 1.1: RTL and bench patches, the ECO scripts, its equivalence check and faults |
+| `signoff/` | sign-off configuration, locked limits, open items; `vdp_eco.toml` of release 1.1 |
+| `eco/` | the patches of releases 1.1 and 1.2, their faults, the equivalence check and the shift-hold readings; release 1.1's ECO scripts, which run at `4d08736` |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and run records |
