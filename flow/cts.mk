@@ -12,7 +12,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
   -distance_between_buffers 40 -no_insertion_delay -clk_nets {clk reg_clk}
 
 # SRAM leaf buffers, and port registers clocked more than PORT_EARLY_PS ahead of the mean or
-# PORT_LATE_PS after it
+# PORT_LATE_PS after it, and sinks clocked more than SINK_EARLY_PS ahead of it
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export ROOT_SPLIT_CELL = BUFx12_ASAP7_75t_L
 export ROOT_SPLIT_UM = 60
@@ -20,6 +20,10 @@ export SRAM_CLOCK_CELL = BUFx12_ASAP7_75t_L
 export PORT_EARLY_PS = 15
 export PORT_LATE_PS = 22
 export PORT_DELAY_CELL = BUFx2_ASAP7_75t_L
+# the delay cell's delay as the fifth release 1.2 layout read it at the slow corner (47 cells,
+# mean 23.9 ps), and the sinks of either tree clocked more than SINK_EARLY_PS ahead of its mean
+export PORT_DELAY_PS = 24
+export SINK_EARLY_PS = 40
 
 # timing repair runs in the hook, after the constraints are read against the tree
 export SKIP_CTS_REPAIR_TIMING = 1

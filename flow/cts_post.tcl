@@ -227,23 +227,63 @@ foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endp
   }
 }
 utl::info FLW 918 "[dict size $port_cells] port registers"
-proc buffer_early_registers {port_cells sinks mean prefix} {
+# A delay buffer goes in only where it narrows the worst distance from the mean of the pins
+# that it moves, a clock gate counted with the flops that it drives: a port gate 23 ps ahead
+# of the mean whose flops were 3 ps after it, buffered in the fifth release 1.2 layout, put
+# those flops 31.2 ps after the mean, beyond the port window.
+proc gate_latest {pin} {
+  set latest {}
+  set cell [get_cells -of_objects $pin]
+  if {![string match ICG* [get_property $cell ref_name]]} {
+    return {}
+  }
+  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      set arrival [get_property $load arrival_max_rise]
+      if {[string is double -strict $arrival] && abs($arrival) < 1e6
+          && ($latest eq {} || $arrival > $latest)} {
+        set latest $arrival
+      }
+    }
+  }
+  return $latest
+}
+proc buffer_early_sinks {cells sinks mean early_ps prefix} {
   set block [ord::get_db_block]
   set early [dict create]
-  foreach cell [dict keys $port_cells] {
+  foreach cell [dict keys $cells] {
     foreach pin [get_pins -quiet -of_objects [get_cells $cell] -filter "is_clock == 1"] {
       set name [get_full_name $pin]
       if {![dict exists $sinks $name]} continue
       lassign [dict get $sinks $name] clock arrival
-      if {$arrival < [dict get $mean $clock] - $::env(PORT_EARLY_PS)} {
+      if {$arrival < [dict get $mean $clock] - $early_ps} {
         dict lappend early [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName] $pin
       }
     }
   }
   set delay_master [[ord::get_db] findMaster $::env(PORT_DELAY_CELL)]
+  set delay $::env(PORT_DELAY_PS)
   set delayed 0
+  set skipped 0
   set index 0
   foreach net_name [dict keys $early] {
+    set pins [dict get $early $net_name]
+    set center [dict get $mean [lindex [dict get $sinks [get_full_name [lindex $pins 0]]] 0]]
+    set first {}
+    set last {}
+    foreach pin $pins {
+      foreach arrival [list [lindex [dict get $sinks [get_full_name $pin]] 1] [gate_latest $pin]] {
+        if {$arrival eq {}} continue
+        if {$first eq {} || $arrival < $first} {set first $arrival}
+        if {$last eq {} || $arrival > $last} {set last $arrival}
+      }
+    }
+    set without [expr {max($center - $first, $last - $center)}]
+    set with [expr {max($center - $first - $delay, $last + $delay - $center)}]
+    if {$with >= $without} {
+      incr skipped [llength $pins]
+      continue
+    }
     set net [$block findNet $net_name]
     set buffer [odb::dbInst_create $block $delay_master "${prefix}_$index"]
     set delayed_net [odb::dbNet_create $block "${prefix}_net_$index"]
@@ -252,7 +292,7 @@ proc buffer_early_registers {port_cells sinks mean prefix} {
     [$buffer findITerm Y] connect $delayed_net
     set xs {}
     set ys {}
-    foreach pin [dict get $early $net_name] {
+    foreach pin $pins {
       set iterm [sta::sta_to_db_pin $pin]
       $iterm disconnect
       $iterm connect $delayed_net
@@ -262,14 +302,28 @@ proc buffer_early_registers {port_cells sinks mean prefix} {
     }
     $buffer setLocation [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys]}]
     $buffer setPlacementStatus PLACED
-    incr delayed [llength [dict get $early $net_name]]
+    incr delayed [llength $pins]
     incr index
   }
   global_connect
   estimate_parasitics -placement
-  return $delayed
+  return [list $delayed $skipped]
 }
-utl::info FLW 914 "[buffer_early_registers $port_cells $sinks $mean clkdelay] early port registers get a clock buffer"
+# every sink of the tree, for the skew cap: the tree builder left two packed-register clock
+# gates on a net above the leaves, 46 and 48 ps ahead of the mean in the fifth release 1.2 layout
+proc sink_cells {sinks} {
+  set cells [dict create]
+  foreach name [dict keys $sinks] {
+    dict set cells [get_full_name [get_cells -of_objects [get_pins $name]]] 1
+  }
+  return $cells
+}
+lassign [buffer_early_sinks $port_cells $sinks $mean $::env(PORT_EARLY_PS) clkdelay] delayed skipped
+utl::info FLW 914 "$delayed early port registers get a clock buffer, $skipped would end further from the mean"
+set sinks [clock_sinks]
+set mean [clock_means $sinks]
+lassign [buffer_early_sinks [sink_cells $sinks] $sinks $mean $::env(SINK_EARLY_PS) clkdelay_sink] delayed skipped
+utl::info FLW 920 "$delayed early sinks get a clock buffer, $skipped would end further from the mean"
 
 # late port registers
 # A port register clocked more than PORT_LATE_PS after the mean takes its clock one level up
@@ -353,6 +407,7 @@ detailed_placement
 # legalized tree buffers what is early now, and global routing repairs the hold that this costs.
 estimate_parasitics -placement
 set sinks [clock_sinks]
-utl::info FLW 919 "[buffer_early_registers $port_cells $sinks [clock_means $sinks] clkdelay_final] early port registers get a clock buffer after repair"
+lassign [buffer_early_sinks $port_cells $sinks [clock_means $sinks] $::env(PORT_EARLY_PS) clkdelay_final] delayed skipped
+utl::info FLW 919 "$delayed early port registers get a clock buffer after repair, $skipped would end further from the mean"
 detailed_placement
 check_placement -verbose

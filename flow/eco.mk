@@ -3,7 +3,8 @@ export ECO_SETUP_MARGIN = 5
 # hold closes 1 ps above the specification's 10 ps integration margin
 export ECO_HOLD_MARGIN = 11
 export ECO_HOLD_SETUP_RESERVE = 40
-# sinks behind a delay buffer at most this late, inside the 30 ps port window
+# sinks behind a delay buffer, and the flops of any clock gate, at most this late, inside the
+# 30 ps port window
 export ECO_CLOCK_LATE_PS = 24
 
 .PHONY: do-eco

@@ -190,6 +190,30 @@ foreach buffer [get_cells -quiet clkdelay*] {
   }
 }
 utl::info FLW 932 "$clock_swaps clock cells faster behind the delay buffers"
+
+# late clock gates
+# The packed-register gates (ICGx5 in LVT, eight flops each) clocked their flops up to 32.5 ps
+# after the clk mean at the slow corner in the fifth release 1.2 layout, the latest sinks of
+# the skew cap. A gate whose flops lie more than ECO_CLOCK_LATE_PS after its clock's mean takes
+# a faster flavour.
+set gate_swaps 0
+set means [dict create]
+foreach clock [all_clocks] {
+  dict set means [get_name $clock] [clock_mean [get_name $clock]]
+}
+foreach cell [get_cells -quiet -hierarchical *] {
+  if {![string match ICG* [get_property $cell ref_name]]} continue
+  set clock_pin [get_pins -of_objects $cell -filter "name == CLK"]
+  set clock [get_full_name [lindex [get_property $clock_pin clocks] 0]]
+  if {$clock eq ""} continue
+  set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  set latest [latest_sink $net]
+  if {$latest ne {} && $latest > [dict get $means $clock] + $::env(ECO_CLOCK_LATE_PS)} {
+    incr gate_swaps [swap_flavour [sta::sta_to_db_inst $cell] $faster]
+  }
+}
+utl::info FLW 934 "$gate_swaps clock gates faster for their late flops"
+incr clock_swaps $gate_swaps
 lassign [worst_slacks "clock swaps"] setup hold
 incr swapped $clock_swaps
 

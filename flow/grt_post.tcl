@@ -7,6 +7,7 @@ set ::env(SLEW_MARGIN) 50
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_helper
+source $::env(FLOW_DIR)/fence_members.tcl
 detailed_placement
 global_route -end_incremental
 
@@ -15,6 +16,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing_helper -hold
+source $::env(FLOW_DIR)/fence_members.tcl
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
