@@ -248,7 +248,23 @@ proc gate_latest {pin} {
   }
   return $latest
 }
-proc buffer_early_sinks {cells sinks mean early_ps prefix} {
+# a sink on a net that also drives buffers of the tree builder or of this hook (clkbuf*), a
+# level above the leaves; the delay buffers (clkdelay*) hang on leaf nets
+proc branch_sink {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal] || $load eq $iterm} continue
+    if {[string match clkbuf* [[$load getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc buffer_early_sinks {cells sinks mean early_ps prefix {branches 0}} {
   set block [ord::get_db_block]
   set early [dict create]
   foreach cell [dict keys $cells] {
@@ -256,7 +272,7 @@ proc buffer_early_sinks {cells sinks mean early_ps prefix} {
       set name [get_full_name $pin]
       if {![dict exists $sinks $name]} continue
       lassign [dict get $sinks $name] clock arrival
-      if {$arrival < [dict get $mean $clock] - $early_ps} {
+      if {$arrival < [dict get $mean $clock] - $early_ps || ($branches && [branch_sink $pin])} {
         dict lappend early [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName] $pin
       }
     }
@@ -309,8 +325,9 @@ proc buffer_early_sinks {cells sinks mean early_ps prefix} {
   estimate_parasitics -placement
   return [list $delayed $skipped]
 }
-# every sink of the tree, for the skew cap: the tree builder left two packed-register clock
-# gates on a net above the leaves, 46 and 48 ps ahead of the mean in the fifth release 1.2 layout
+# every sink of the tree, for the skew cap, and every sink that the tree builder left on a net
+# above the leaves: two packed-register clock gates on such a net came out 48.4 and 45.8 ps
+# ahead of the clk mean in the fifth release 1.2 layout, less than 40 ps by the estimate here
 proc sink_cells {sinks} {
   set cells [dict create]
   foreach name [dict keys $sinks] {
@@ -322,7 +339,7 @@ lassign [buffer_early_sinks $port_cells $sinks $mean $::env(PORT_EARLY_PS) clkde
 utl::info FLW 914 "$delayed early port registers get a clock buffer, $skipped would end further from the mean"
 set sinks [clock_sinks]
 set mean [clock_means $sinks]
-lassign [buffer_early_sinks [sink_cells $sinks] $sinks $mean $::env(SINK_EARLY_PS) clkdelay_sink] delayed skipped
+lassign [buffer_early_sinks [sink_cells $sinks] $sinks $mean $::env(SINK_EARLY_PS) clkdelay_sink 1] delayed skipped
 utl::info FLW 920 "$delayed early sinks get a clock buffer, $skipped would end further from the mean"
 
 # late port registers
