@@ -177,10 +177,15 @@ proc clock_means {sinks} {
 set sinks [clock_sinks]
 set mean [clock_means $sinks]
 
-# scan_en is left free in the flow but held in the sign-off modes, so its paths make no port registers
+# scan_en is left free in the flow but held at 0 in func, the mode of the 30 ps port window, where
+# no scan input reaches a register: the chain heads are no port registers. Counted as port
+# registers from scan_in, the heads of three chains in the fifth release 1.2 layout had their
+# clock gates raised a level, two of them to 48.4 and 45.8 ps ahead of the clk mean.
 set port_inputs [all_inputs -no_clocks]
 if {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)} {
-  set port_inputs [lsearch -all -inline -not -exact $port_inputs [get_ports scan_en]]
+  set port_inputs [lmap port $port_inputs {
+    expr {[string match scan_* [get_full_name $port]] ? [continue] : $port}
+  }]
 }
 # Port registers are counted as scripts/clock_tree_report.tcl counts them: the endpoint of every
 # input path, and every register in the fan-in of an output. The worst path's startpoint alone
@@ -345,8 +350,8 @@ utl::info FLW 920 "$delayed early sinks get a clock buffer, $skipped would end f
 # late port registers
 # A port register clocked more than PORT_LATE_PS after the mean takes its clock one level up
 # the tree: a flop moves to the input of its leaf buffer, and a clock gate copy, which drives
-# its flops directly, moves its own clock pin. The move is undone if it lands the register
-# more than PORT_EARLY_PS ahead of the mean.
+# its flops directly, moves its own clock pin. The move is undone if it lands the register, or
+# a raised gate's clock pin, more than PORT_EARLY_PS ahead of the mean.
 proc clock_arrival {pin} {
   set arrival [get_property [get_pins $pin] arrival_max_rise]
   return [expr {[string is double -strict $arrival] ? $arrival : {}}]
@@ -397,9 +402,15 @@ dict for {moved names} $moves {
   $moved connect $above
   estimate_parasitics -placement
   set undo 0
-  foreach name $names {
+  # a raised clock gate's own clock pin is a sink too
+  set checked $names
+  if {[string match ICG* [[[$moved getInst] getMaster] getName]]} {
+    set output [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $names 0]]] -filter "direction == output"]
+    lappend checked [get_full_name [get_pins -of_objects [get_cells -of_objects $output] -filter "name == CLK"]]
+  }
+  foreach name $checked {
     set arrival [clock_arrival $name]
-    if {$arrival eq {} || $arrival < [dict get $mean [dict get $late $name]] - $::env(PORT_EARLY_PS)} {
+    if {$arrival eq {} || $arrival < [dict get $mean [dict get $late [lindex $names 0]]] - $::env(PORT_EARLY_PS)} {
       set undo 1
     }
   }
