@@ -177,15 +177,12 @@ proc clock_means {sinks} {
 set sinks [clock_sinks]
 set mean [clock_means $sinks]
 
-# scan_en is left free in the flow but held at 0 in func, the mode of the 30 ps port window, where
-# no scan input reaches a register: the chain heads are no port registers. Counted as port
-# registers from scan_in, the heads of three chains in the fifth release 1.2 layout had their
-# clock gates raised a level, two of them to 48.4 and 45.8 ps ahead of the clk mean.
+# scan_en is left free in the flow but held in the sign-off modes, so its paths make no port
+# registers. The scan inputs' paths to the chain heads are timed in func too, so the heads are
+# port registers.
 set port_inputs [all_inputs -no_clocks]
 if {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)} {
-  set port_inputs [lmap port $port_inputs {
-    expr {[string match scan_* [get_full_name $port]] ? [continue] : $port}
-  }]
+  set port_inputs [lsearch -all -inline -not -exact $port_inputs [get_ports scan_en]]
 }
 # Port registers are counted as scripts/clock_tree_report.tcl counts them: the endpoint of every
 # input path, and every register in the fan-in of an output. The worst path's startpoint alone
@@ -402,7 +399,9 @@ dict for {moved names} $moves {
   $moved connect $above
   estimate_parasitics -placement
   set undo 0
-  # a raised clock gate's own clock pin is a sink too
+  # A raised clock gate's own clock pin is a sink too: raised for the late heads of three scan
+  # chains in the packed registers, two gates came out 48.4 and 45.8 ps ahead of the clk mean
+  # in the fifth release 1.2 layout, the earliest sinks of its 80.9 ps skew.
   set checked $names
   if {[string match ICG* [[[$moved getInst] getMaster] getName]]} {
     set output [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $names 0]]] -filter "direction == output"]

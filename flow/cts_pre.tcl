@@ -53,9 +53,7 @@ proc sink_groups {sinks limit span} {
 # flops within a narrow window around the mean arrival, and the gate's delay spans that window.
 set port_inputs [all_inputs -no_clocks]
 if {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)} {
-  set port_inputs [lmap port $port_inputs {
-    expr {[string match scan_* [get_full_name $port]] ? [continue] : $port}
-  }]
+  set port_inputs [lsearch -all -inline -not -exact $port_inputs [get_ports scan_en]]
 }
 set port_gates [dict create]
 foreach path [find_timing_paths -from $port_inputs -group_path_count 100000 -endpoint_path_count 1] {
