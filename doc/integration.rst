@@ -42,10 +42,12 @@ commit records the sign-off command's run on the same database.
        ``612fcdc`` the whole ``make signoff`` on the same layouts, SIGNOFF
        PASS at both levels
    * - ``rel12``
-     - ``ea82cc9``
-     - ``ea82cc9``
-     - release 1.2, a new layout: SIGNOFF PASS, 28 checks; three own checks
-       missed (not signed off); no release run
+     - ``e57ad17``
+     - ``e57ad17``, ``bfbbd6b``
+     - release 1.2, a new layout, built from synthesis in a fresh clone by
+       ``make signoff``: SIGNOFF PASS, 28 checks and the record written, and
+       every own check passed; with the record committed at ``bfbbd6b``, the
+       release run SIGNOFF PASS, 29 checks with the record compared
 
 Figures of release 1.0 name run r12 (or ``rel``, where they are equal), those of
 release 1.1 the run ``rel_syntax`` (section Release 1.1), and those of release
@@ -482,12 +484,8 @@ with the same pins and pin order (specification, section Releases). It keeps
   the hand-off ``shift.sdc`` read with the kit's Liberty meets the 10 ps hold
   margin at the fast corner.
 
-Release 1.2 is not signed off: the sign-off command passed on the layout of
-run ``rel12`` (commit ``ea82cc9``), but the project's clock tree report reads
-the ``clk`` skew and eight pixel port registers just outside the
-specification's limits at the slow corner, and the layout check finds 107
-permute cells outside the fence (README, section Status). Its main figures,
-next to release 1.1's:
+Release 1.2 is signed off on the layout of run ``rel12`` (commit
+``e57ad17``). Its main figures, next to release 1.1's:
 
 .. list-table::
    :header-rows: 1
@@ -499,31 +497,31 @@ next to release 1.1's:
      - Limit
    * - setup, ``func``, slow / typical / fast (ps)
      - +8.4 / +227.6 / +321.9
-     - +9.5 / +212.6 / +289.0
+     - +5.4 / +212.8 / +289.9
      - 0
    * - hold, both modes, slow / typical / fast (ps)
      - +28.6 / +18.4 / +11.6
-     - +27.8 / +17.5 / +11.0
+     - +32.1 / +21.1 / +11.1
      - 10 at the fast corner
    * - ``clk`` mean register arrival, slow / typical / fast (ps)
      - 279.3 / 210.8 / 171.5
-     - 278.7 / 210.5 / 171.5
+     - 280.9 / 212.3 / 173.1
      - reported
    * - ``clk`` latest sink, skew, slow (ps)
      - 329.9, 67.9
-     - 327.7, 80.9
+     - 321.4, 63.0
      - 350, 80
    * - ``clk`` port registers from the mean, slow (ps)
      - +27.3
-     - +31.2
+     - -24.3
      - 30
    * - ``reg_clk`` port registers from the mean, slow (ps)
      - +9.5
-     - +10.2
+     - +9.5
      - 30
    * - shift hold from the views, fast, kit Liberty / matched (ps)
      - +12.38 / +11.56
-     - +12.86 / +11.00
+     - +12.97 / +11.11
      - 10
    * - IR drop, ``VDD``
      - 2.52%
@@ -531,11 +529,11 @@ next to release 1.1's:
      - 3%
    * - power on the workload, typical corner (mW)
      - 50.01
-     - 50.03
+     - 49.97
      - reported
    * - placed cells
      - 65,604
-     - 65,591
+     - 65,534
      - 100,000
 
 In release 1.2 chains 0 and 3 hold 1095 flops and invert, chains 1, 2, 4, 5

@@ -172,43 +172,143 @@ sign-off and the own checks in 24 minutes::
    * - shift hold from the views
      - PASS, +12.86 ps with the kit's Liberty, +11.00 ps matched to the sign-off
 
-.. list-table:: Sign-off figures, release 1.1 (``rel_syntax``) and release 1.2 (``rel12``)
+The skew and the port registers were met by every earlier layout of the same tree (release
+1.0 read 68.4 and +27.6 ps; the fifth layout's figures stand beside the sixth's in section
+Sixth layout). The causes, traced on this layout's routed database afterwards
+(section Sixth layout), lie in the tree hook, not in the repairs after global route; the
+fence's missing cells are the repairs' buffers. The run's ``runs/signoff.csv``,
+``runs/permute_paths.txt`` and ``runs/exceptions.txt`` were not committed, because the run
+failed its own checks, and ``--release`` was not run.
+
+Sixth layout and its sign-off
+-----------------------------
+
+Read on the fifth layout's routed database with its extracted parasitics at the slow corner:
+
+* The two earliest sinks, ``u_core.u_packed_regs.g_register[6].u_gate.u_icg_2`` at -48.4 ps
+  from the ``clk`` mean and ``g_register[4].u_gate.u_icg`` at -45.8 ps, were the only sinks on
+  a net that also drives tree buffers (``clknet_5_16__leaf_clk``). Both gates clock the head of
+  a scan chain. The scan inputs' paths to the chain heads are timed in ``func``, so the heads
+  are port registers, and the tree hook's late-port step (``flow/cts_post.tcl``) had raised
+  their gates a level for them; its undo check read only the flops below the gate, which the
+  raise had left near the mean, not the gate's own clock pin.
+* The latest sinks were the flops of the LVT packed-register gates (``ICGx5``, eight flops
+  each), up to +32.5 ps, out of reach of the ECO's clock step, which sped up only the cells
+  behind the hook's delay buffers.
+* The eight ``px_data`` registers at +31.2 ps were behind ``clkdelay_final_12``, which the
+  hook's second early-port pass had put ahead of the port gate ``u_pixel_fifo.u_output_gate``
+  ``u_icg_6``: that gate's pin was 22.8 ps ahead of the mean while its flops were about 3 ps
+  after it, so the 28 ps buffer moved them out of the window.
+* The 107 permute cells outside the fence were all buffers of the repairs on the global
+  routes (``rebuffer``, ``wire`` and ``load_slew`` cells under ``u_core.u_permute``), which
+  joined no group.
+
+The mends, each aimed at one of these causes:
+
+* the undo check of a raised clock gate reads the gate's own clock pin too (``e57ad17``; the
+  hook then left all 10 late port registers in place);
+* a delay buffer goes in only where it narrows the worst distance from the mean of the pins
+  that it moves, a clock gate counted with its flops (the hook logged 67 buffered and 20 kept
+  out in its first pass, and 0 and 20 in its second);
+* a sink on a net that also drives tree buffers, or more than 40 ps ahead of its clock's mean,
+  gets a delay buffer under the same rule (none was found on this tree);
+* the flow's ECO gives a faster flavour to every clock gate whose flops are more than 24 ps
+  after the mean (23 gates here);
+* ``flow/grt_post.tcl`` puts new permute cells into the fence after each of its two repairs,
+  before legalization (110 cells joined).
+
+Three commits along the way were run to the tree only and stopped there: ``04baffc`` and
+``b982b5d`` found no early sink at 40 ps and no sink on a branch net, because the gates had
+not been raised yet when that step ran; ``7a4f221`` took the scan inputs out of the port
+registers, which the clock tree report contradicts (it counted 564 port registers against the
+hook's 557, and the head of chain 1 was its worst at +28.9 ps on the placement estimate), so
+``e57ad17`` took that back and kept only the undo check. On ``e57ad17``'s tree, the clock tree
+report read 69.5 ps of skew and +28.9 ps at the worst port register at the placement estimate,
+and 72.4 ps and +30.8 ps on the global routes.
+
+``make signoff FLOW_VARIANT=rel12 SIGNOFF_ARGS=--record`` in a fresh clone of ``e57ad17`` with
+an empty build folder ran from synthesis to the end of the own checks in 4,769 s (eight
+threads; detailed routing 27 minutes at 24 GB). Its tree and placement were identical, by
+checksum, to a rebuild of the same commit from the tree in the older clone, which was
+stopped at detailed routing. Global route's report read +2.6 ps of setup. The flow's ECO read
+-92.2 ps of setup and +8.8 ps of hold on the extracted routed database (the fifth layout:
+-31.3 ps; which paths routing lengthened was not traced) and reached +5.4 and +11.1 ps with 175 flavour swaps (3 behind the delay
+buffers, 23 clock gates, 101 for setup and 48 for hold). The sign-off::
+
+   PASS  slack        36 of 36 items passed, 180 s
+   PASS  clocks       16 of 16 items passed, 478 s
+   PASS  ir           2 of 2 items passed, 508 s
+   PASS  routing      6 of 6 items passed, 512 s
+   PASS  drc          3 of 3 items passed, 514 s
+   SIGNOFF PASS vdp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+   PASS signoff
+
+.. list-table:: Own checks of the sixth layout
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift
+     - PASS, chains 0 and 3 of 1095 flops inverting, 1, 2, 4, 5 and 6 of 1094 non-inverting,
+       chain 7 of 121 on ``reg_clk`` inverting
+   * - four-state reset run
+     - PASS
+   * - clock tree, every corner, both modes
+     - PASS; slow: ``clk`` skew 63.0 ps, latest sink 321.4 ps, worst port register -24.3 ps
+       (``u_pixel_fifo.u_output_gate.u_icg_30``), clock-pin slew 62.6 ps
+   * - Vt mix
+     - PASS, 16.35% SLVT
+   * - permute paths
+     - PASS, worst +5.4 ps, 10.4% of delay in wire over 100 endpoints, no overflow
+   * - exception report
+     - PASS in both modes
+   * - views read back
+     - PASS, no arc on ``scan_en`` or ``scan_mode`` in the models
+   * - layout check
+     - PASS, all 4,407 permute cells in the fence
+   * - equivalence with release 1.0's RTL
+     - PASS, only the 46 changed points differ, 3 flops added
+   * - shift hold from the views
+     - PASS, +12.97 ps with the kit's Liberty, +11.11 ps matched to the sign-off
+
+.. list-table:: Sign-off figures, release 1.1 (``rel_syntax``), the fifth release 1.2 layout and run ``rel12``
    :header-rows: 1
 
    * - Figure
      - Release 1.1
-     - Release 1.2
+     - Fifth layout
+     - ``rel12``
    * - setup, slow (ps)
      - +8.4
      - +9.5
+     - +5.4
    * - hold, fast, both modes (ps)
      - +11.6
      - +11.0
+     - +11.1
    * - ``clk`` latest sink and skew, slow, own report (ps)
      - 329.9, 67.9
      - 327.7, 80.9
+     - 321.4, 63.0
    * - ``clk`` port registers from the mean, slow, own report (ps)
      - +27.3
      - +31.2
+     - -24.3
    * - IR drop
      - 2.52%
+     - 2.53%
      - 2.53%
    * - power (mW)
      - 50.01
      - 50.03
+     - 49.97
    * - placed cells
      - 65,604
      - 65,591
+     - 65,534
 
-The skew and the port registers were met by every earlier layout of the same tree (release
-1.0 read 68.4 and +27.6 ps). The earliest sink is a packed-register clock gate whose ``SE``
-net the second repair rebuilt, and the mean moved from 278.6 to 295.2 ps of late arrival, so the
-repairs after global route are the first place to look; this was not traced further. The
-fence's missing cells are most likely the buffers of ``flow/grt_post.tcl``, which runs after
-``flow/fence_members.tcl`` puts new permute cells into the fence; that was not checked cell by
-cell. The run's ``runs/signoff.csv``, ``runs/permute_paths.txt`` and ``runs/exceptions.txt``
-were not committed, because the run failed its own checks, and ``--release`` was not run.
+``signoff run signoff/vdp.toml -D variant=rel12 --release --out build/signoff/vdp_release`` on
+the same layout, with the run's records committed (``bfbbd6b``): in 573 s::
 
-Fresh clones of ``6e23e2e``, ``d4caf0f`` and ``b39824c`` had each started ``make signoff`` from
-an empty build folder, and each was stopped when its layout was superseded, so no whole ``make signoff`` from synthesis in one
-clone of one commit was made for release 1.2.
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS vdp: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels

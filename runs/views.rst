@@ -337,3 +337,10 @@ the same to the last digit. The LEF, the netlist and both hand-off SDCs are the 
 The check was not run through ``make views`` or ``make eco-views`` themselves, because the
 layout's results were read from another build folder, and the models were not timed in a
 subsystem.
+
+On release 1.2's layout (run ``rel12``, ``make signoff`` in a fresh clone of ``e57ad17``), the
+views were written by ``make views`` with the fixed script, one corner in each session, and
+``make read-views`` ended ``PASS read-views`` with ``0 arcs on scan_en or scan_mode, 24 on the
+scan chain ports`` at the slow, typical and fast corners. Both shift-hold readings of those
+views passed at the fast corner: +12.97 ps with the kit's Liberty and +11.11 ps matched to the
+sign-off.

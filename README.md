@@ -8,73 +8,68 @@ and the DC Hadamards, a four-lane interpolator (6-tap luma, bilinear chroma) and
 center, a permute unit that every 256-bit operand pair passes through. Eight 128-bit packed
 registers serve them. The block is hardened as one flat ASAP7 macro with six SRAMs at 891 MHz.
 
-<img src="runs/vdp_routed.png" alt="routed vdp" width="600">
+<img src="runs/rel12_routed.png" alt="routed vdp" width="600">
 
-The picture is the signed-off GDS of release 1.0 (run r12), drawn by `make routed-image` on
-M2 to M7 (M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 cyan). The reference buffers and
-instruction memories stand on the west side, the data memory on the south edge west of center,
-the coefficient buffer on the north edge east of center, and the permute fence at the center.
-`runs/vdp_placed.png` (`make layout-image` on the final database of r12) shows the cells by
-unit: permute red, the rest of the core blue, CAVLC green, transform purple, interpolator
-orange, reference fill brown, pixel FIFO pink, register-port bridge cyan, and the fence
-outlined. Gates that synthesis named by number take the unit of most of their neighbours.
-`runs/rel12_routed.png` is the GDS of release 1.2's layout (run `rel12`), drawn the same way,
-with the same macros in the same places.
+The picture is the signed-off GDS of release 1.2 (run `rel12`, commit `e57ad17`), drawn by
+`make routed-image` on M2 to M7 (M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 cyan).
+The reference buffers and instruction memories stand on the west side, the data memory on the
+south edge west of center, the coefficient buffer on the north edge east of center, and the
+permute fence at the center. `runs/vdp_routed.png` is release 1.0's GDS (run r12), drawn the
+same way, with the same macros in the same places. `runs/vdp_placed.png` (`make layout-image`
+on the final database of r12) shows the cells by unit: permute red, the rest of the core blue,
+CAVLC green, transform purple, interpolator orange, reference fill brown, pixel FIFO pink,
+register-port bridge cyan, and the fence outlined. Gates that synthesis named by number take
+the unit of most of their neighbours.
 
 ## Targets
 
-Figures come from run `rel12`, release 1.2, whose layout a fresh clone with an empty build
-folder built from synthesis and rebuilt from the stages whose inputs later commits changed, and
-`make signoff FLOW_VARIANT=rel12 SIGNOFF_ARGS=--record` at commit `ea82cc9` judged it
-(`runs/release_1_2.rst`). That run did not pass every own check, so its record was not
-committed, and `runs/signoff.csv`, `runs/permute_paths.txt` and `runs/exceptions.txt` keep
-release 1.0's.
-The SRAMs have typical views only, so the paths that touch them are estimates at the slow and
-fast corners.
+Figures come from run `rel12`, release 1.2: `make signoff FLOW_VARIANT=rel12
+SIGNOFF_ARGS=--record` in a fresh clone of commit `e57ad17` with an empty build folder, which
+built the layout from synthesis, ran the whole sign-off and the own checks, and wrote
+`runs/signoff.csv`, `runs/permute_paths.txt` and `runs/exceptions.txt`, committed at `bfbbd6b`
+(`runs/release_1_2.rst`, section Sixth layout). The SRAMs have typical views only, so the paths
+that touch them are estimates at the slow and fast corners.
 
 | Target | Requirement | Measured (release 1.2, `rel12`) | Status |
 |---|---|---|---|
-| clk setup, slow corner | met at 1122 ps | +9.5 ps | met |
-| hold, every corner and mode | at least 10 ps, the integration margin | +11.0 ps at the fast corner in both modes (+27.8 slow, +17.5 typical) | met |
-| shift mode setup | met at 10000 ps | +3420 ps | met |
-| clk insertion delay, mean register arrival | reported for the subsystem | 278.7 ps slow, 210.5 typical, 171.5 fast | reported |
-| latest clk sink | at most 350 ps | 327.7 ps slow, 247.8 typical, 202.4 fast | met |
-| clk skew, SRAM pins included | at most 80 ps | 80.9 ps slow, 59.4 typical, 47.3 fast | missed at the slow corner |
-| clk port registers against the mean | within 30 ps | +31.2 ps slow (`u_pixel_fifo.px_data[62]` and 7 more over 30), +24.4 typical, +20.7 fast | missed at the slow corner |
-| reg_clk port registers against the mean | within 30 ps | +10.2 ps slow (`u_reg_bridge.write_data_q[18]`), +7.9 typical, +6.8 fast | met |
-| clock-pin slew, every pin of both trees | 80 ps, 60 ps at the typical corner | 71.5 ps slow, 59.7 typical, 54.9 fast (`clkbuf_sram_5/A`) | met |
+| clk setup, slow corner | met at 1122 ps | +5.4 ps | met |
+| hold, every corner and mode | at least 10 ps, the integration margin | +11.1 ps at the fast corner in both modes (+32.1 slow, +21.1 typical) | met |
+| shift mode setup | met at 10000 ps | +3415 ps | met |
+| clk insertion delay, mean register arrival | reported for the subsystem | 280.9 ps slow, 212.3 typical, 173.1 fast | reported |
+| latest clk sink | at most 350 ps | 321.4 ps slow, 243.5 typical, 199.0 fast | met |
+| clk skew, SRAM pins included | at most 80 ps | 63.0 ps slow, 47.9 typical, 39.9 fast | met |
+| clk port registers against the mean | within 30 ps | -24.3 ps slow (`u_pixel_fifo.u_output_gate.u_icg_30`), -17.5 typical, +14.7 fast | met |
+| reg_clk port registers against the mean | within 30 ps | +9.5 ps slow (`u_reg_bridge.write_data_q[18]`), +7.3 typical, +6.3 fast | met |
+| clock-pin slew, every pin of both trees | 80 ps, 60 ps at the typical corner | 62.6 ps slow, 56.3 typical, 53.7 fast (`clkbuf_1_1_0_clk/A`) | met |
 | slew, every net | Liberty's 320 ps | no pin over the limit (sign-off electrical check) | met |
 | routing | M1 to M7, M8 and M9 power only, clean | no open, short or rule miss, nothing above M7; DRC and LVS pass | met |
 | static IR drop | at most 3% a rail | 2.53% (17.7 mV) | met |
 | power, workload at TT | reported | 50.0 mW, of which 41.2 mW in the SRAMs | reported |
-| SLVT share | at most 35% of cells | 16.37% | met |
+| SLVT share | at most 35% of cells | 16.35% | met |
 | die, pins, pin order | 194.67 x 162.54 um, fixed at RTL freeze | 194.67 x 162.54 um, the pin placement of release 1.0 and `flow/pixel_pin_order.txt` | met |
-| standard cells | ceiling 100,000 | 60,517 synthesized, 65,591 placed | within the ceiling |
-| permute unit paths | recorded | worst +9.5 ps, 7.6% of delay in wire, no overflow | recorded in the run |
+| standard cells | ceiling 100,000 | 60,517 synthesized, 65,534 placed | within the ceiling |
+| permute unit paths | recorded | worst +5.4 ps, 10.4% of delay in wire, no overflow (`runs/permute_paths.txt`) | recorded |
 | transform rate, luma rate | at most 2.0 cycles a block, at least 1.0 pixel a lane a cycle | 2.000, 4.000 at 4 lanes | met |
 | coverage | 90% of lines and branches | 100% lines, 99.79% branches | met |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | met |
 
 ## Status
 
-Release 1.2 is not signed off. On its layout (run `rel12`) the whole `signoff run
-signoff/vdp.toml` ended `SIGNOFF PASS vdp: 28 passed; not applicable: lock, frozen, antenna,
-rebuilt, levels, record`, in both modes at the slow, typical and fast corners, but the
-project's own checks in the same `make signoff` failed on three counts, all listed in
-`signoff/pending`: the clock tree report reads 80.9 ps of `clk` skew at the slow corner against
-80, and 8 pixel port registers at up to +31.2 ps from the mean against 30, and the layout check
-finds 107 permute cells outside the fence. Every other own check passed: scan shift of all
-eight chains, the four-state reset run, the clock tree at the typical and fast corners, the Vt
-mix, the permute paths, the exception report, the views read back, the equivalence with
-release 1.0's RTL and both shift-hold readings of the views (+12.86 ps plain, +11.00 ps
-matched). `--release` was not run. Releases 1.0 and 1.1 stay signed off (section Releases 1.0
-and 1.1), and release 1.1 remains the signed-off hand-off.
+Release 1.2 is signed off. Its layout is run `rel12`, built at commit `e57ad17`; its records
+are committed at `bfbbd6b`. On that layout the whole `signoff run signoff/vdp.toml` ended
+`SIGNOFF PASS vdp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record`,
+in both modes at the slow, typical and fast corners, and every own check of the same `make
+signoff` passed: scan shift of all eight chains, the four-state reset run, the clock tree in
+both modes at every corner, the Vt mix, the permute paths, the exception report, the views read
+back, the layout check, the equivalence with release 1.0's RTL and both shift-hold readings of
+the views (+12.97 ps plain, +11.11 ps matched). With those records committed, `signoff run
+signoff/vdp.toml -D variant=rel12 --release` on the same layout ended `SIGNOFF PASS vdp: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels`, with
+the record compared (22 of 22 items).
+Release 1.2 replaces the layouts of releases 1.0 and 1.1 (section Releases 1.0 and 1.1).
 The runs are in `runs/release_1_2.rst`.
 
 Open, in `signoff/pending`:
 
-* the three own-check misses of release 1.2 above (`clock_tree_skew`,
-  `clock_tree_port_registers`, `layout_fence`)
 * mutant 111 survives. The pld stall keeps every reader of the changed operand out of EX, and
   the only port that the mutant reaches is `px_data` for one cycle inside a core reset, with
   `px_valid` low, where the interface gives no value (`tb/README.md`, section Mutant 111).
@@ -98,6 +93,11 @@ Weaknesses found and not mended:
   views' `flow/` folder) still hold the branch on `SCAN_EN_FREE`
 * `scripts/read_views.tcl` names the held ports and the register-port chain itself, so a change
   to `func.sdc` needs one there too
+* the tree hook's step for sinks on a net above the leaves, or more than 40 ps ahead of the
+  mean, found none on release 1.2's tree; its test for such a net was run only on the fifth
+  layout's routed database, by a scratch script that found the two raised gates there
+* the tree hook judges a delay buffer by a fixed 24 ps for its delay, the mean of the fifth
+  layout's delay cells at the slow corner
 
 Left out by the checks, and not signed off by them:
 
@@ -134,11 +134,14 @@ source` lays under `build/eco/src`, with the bench patch `eco/repair_bench.patch
 the routed database as release 1.1 was, the changed cones came to 2,544 gates, against 379 for
 release 1.1, because the new destination flops feed the core's issue logic. Release 1.2 is
 therefore laid out anew from synthesis of the patched copy, with release 1.0's flow, outline,
-macros, pins and pin order, and two flow changes that its first layout asked for
+macros, pins and pin order, and the flow changes that its layouts asked for
 (`runs/release_1_2.rst`): a second design repair after setup repair on the global routes, with
 half of the slew limit in reserve and hold repaired again after it, which cleared `scan_en`
-branches at up to 423 ps of slew, and delay cells after the clock tree at the inputs that shift
-mode reads short in OpenSTA with the kit's Liberty. `eco/equivalence.sh`
+branches at up to 423 ps of slew, with new permute cells put into the fence after each repair;
+delay cells after the clock tree at the inputs that shift mode reads short in OpenSTA with the
+kit's Liberty; and in the clock tree hook, a raised clock gate's own pin in the undo check and
+delay buffers only where they bring a sink nearer the mean, with faster clock gates for late
+flops in the routed ECO, which took the slow-corner `clk` skew from 80.9 to 63.0 ps. `eco/equivalence.sh`
 proves the patched RTL equal to release 1.0's everywhere but the 46 points that the two
 releases change, with three added flops.
 
@@ -156,18 +159,14 @@ For the integrator:
 
 Open for release 1.2:
 
-* the sign-off of release 1.2: the three own-check misses under Status, with their likely
-  cause in the design and hold repairs after global route (`flow/grt_post.tcl`), which a next
-  layout must mend; `--release` not run, and the run's records not committed
-* no whole `make signoff` from synthesis in one fresh clone of one commit: the clone of run
-  `rel12` started empty at `37e8527` and rebuilt from the clock tree at `f1a5155` and from
-  global route at `d4caf0f`, `b39824c` and `ea82cc9`, each by the content of its stage inputs;
-  on this machine the flow takes 55 minutes to the views and the sign-off with the own checks
-  24 minutes
 * the second design repair keeps half of the slew limit in reserve and put 1,190 buffers on
-  632 nets, because the global routes read the long `scan_en` branches up to 35% short; a
-  `scan_en` distribution built for it would cost fewer cells
+  632 nets in the fourth layout, because the global routes read the long `scan_en` branches up
+  to 35% short; a `scan_en` distribution built for it would cost fewer cells
 * the shift-mode delay cells are sized on placement parasitics with 8 ps over the margin
+* the setup margin at the slow corner is +5.4 ps, reached by the routed ECO's flavour swaps
+  from -92.2 ps on the extracted routed database (+2.6 ps at global route, -31.3 ps on the
+  fifth layout's routed database); what routing lengthened was not traced; the worst path is an
+  SRAM read into the permute unit, which the SRAMs' typical-only views make an estimate
 * the body of `doc/integration.rst` still gives release 1.0's figures (run r12), and its
   section Release 1.2 gives the main figures of run `rel12`
 
@@ -179,8 +178,7 @@ synthesis with equal figures. Release 1.1 added `STATUS.SYNTAX` as a functional 
 routed layout of release 1.0 (run `rel_syntax`), signed off at commit `612fcdc`
 (`runs/eco/syntax.rst`). The ECO scripts, `eco/eco.mk` and `signoff/vdp_eco.toml` stay in the
 tree, outside the build and CI: `make signoff FLOW_VARIANT=rel` at commit `4d08736` builds
-release 1.0 and then the release 1.1 ECO on it. Release 1.2, once signed off, replaces both
-layouts. Their models carry `scan_en` arcs, and their bench lacks the tests of the three mends
+release 1.0 and then the release 1.1 ECO on it. Release 1.2 replaces both layouts. Their models carry `scan_en` arcs, and their bench lacks the tests of the three mends
 above.
 
 ## RTL freeze
