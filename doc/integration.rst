@@ -49,9 +49,9 @@ commit records the sign-off command's run on the same database.
        every own check passed; with the record committed at ``bfbbd6b``, the
        release run SIGNOFF PASS, 29 checks with the record compared
 
-Figures of release 1.0 name run r12 (or ``rel``, where they are equal), those of
-release 1.1 the run ``rel_syntax`` (section Release 1.1), and those of release
-1.2, the current hand-off, the run ``rel12`` (section Release 1.2).
+The figures of this document are those of release 1.2, the current hand-off,
+from the run ``rel12``; release 1.1's name the run ``rel_syntax`` (section
+Release 1.1), and release 1.0's the run r12 (or ``rel``, where they are equal).
 
 Hand-off views
 ==============
@@ -107,7 +107,9 @@ The reading of ``shift`` that matches the sign-off takes two steps, which
 Read so, the release 1.0 views give +11.31 ps at the fast corner, the sign-off's figure.
 With the copies but the hand-off's reference registers they still give +2.06 ps, so the
 reference register is the cause of most of the difference. Release 1.1 closes the two paths
-in the layout as well (section Release 1.1).
+in the layout as well (section Release 1.1). On release 1.2's views (run ``rel12``) the plain
+reading gives +12.97 ps and the matched one +11.11 ps at the fast corner (section Release
+1.2).
 
 The timing models are written by ``write_timing_model`` from the extracted
 layout under the ``func`` constraints as signed off, with ``scan_en`` and
@@ -146,68 +148,73 @@ holds the typical corner to 60 ps.
 
    * - Figure
      - Limit (ps)
-     - r12 slow (ps)
-     - r12 typical (ps)
-     - r12 fast (ps)
+     - ``rel12`` slow (ps)
+     - ``rel12`` typical (ps)
+     - ``rel12`` fast (ps)
      - Source
-     - Note (r12)
+     - Note (``rel12``)
    * - ``clk`` insertion delay, mean register arrival
      - none
-     - 278.6
-     - 210.3
-     - 171.1
+     - 280.9
+     - 212.3
+     - 173.1
      - sign-off
      -
    * - ``clk`` latest sink
      - 350
-     - 329.6
-     - 249.8
-     - 204.3
+     - 321.4
+     - 243.5
+     - 199.0
      - clock tree report
-     - ``u_core.u_permute/result[81]`` at every corner, in both modes
+     - ``u_core.u_packed_regs.g_register[1].value_q[10]`` at the slow
+       corner, ``g_register[4].value_q[109]`` at the others, in both modes
    * - ``clk`` skew over every sink
      - 80
-     - 68.4
-     - 52.4
-     - 44.1
+     - 63.0
+     - 47.9
+     - 39.9
      - clock tree report
-     -
+     - earliest ``u_pixel_fifo.g_entry[2].u_entry_gate.u_icg_16`` at every
+       corner
    * - ``clk`` worst port register from the mean
      - 30
-     - +27.6
-     - +20.5
-     - +16.8
+     - -24.3
+     - -17.5
+     - +14.7
      - clock tree report
-     - ``u_pixel_fifo.px_data[108]``, behind a buffered copy of the pixel
-       output gate
+     - the clock pin of the pixel output gate copy
+       ``u_pixel_fifo.u_output_gate.u_icg_30`` (slow, typical); the head of
+       scan chain 1, ``u_core.u_packed_regs.g_register[4].value_q[100]``
+       (fast)
    * - ``reg_clk`` latency, mean register arrival
      - none
-     - 94.7
-     - 70.6
-     - 57.2
+     - 93.9
+     - 69.8
+     - 56.3
      - sign-off
      -
    * - ``reg_clk`` worst port register from the mean
      - 30
      - +9.5
-     - +8.1
-     - +7.4
+     - +7.3
+     - +6.3
      - clock tree report
-     - ``u_reg_bridge.reg_rdata[21]``
+     - ``u_reg_bridge.write_data_q[18]`` (slow, typical),
+       ``u_reg_bridge.even_instruction_q[0]`` (fast)
    * - clock-pin slew, worst pin of the ``clk`` tree
      - 80 (60 typical)
-     - 57.9
-     - 51.6
-     - 49.1
+     - 62.6
+     - 56.3
+     - 53.7
      - clock tree report
-     - ``clkbuf_1_0_0_clk/A``
+     - ``clkbuf_1_1_0_clk/A``
    * - clock-pin slew, worst pin of the ``reg_clk`` tree
      - 80 (60 typical)
-     - 42.6
-     - 35.4
-     - 33.1
+     - 42.1
+     - 34.9
+     - 32.6
      - clock tree report
-     - ``u_reg_bridge.u_read_data_gate.u_icg_3/CLK``
+     - ``u_reg_bridge.u_even_gate.u_icg/CLK``
 
 Port budgets
 ============
@@ -262,12 +269,12 @@ die's lower-left corner in the abstract LEF.
    * - Edge
      - Pins
      - Layers
-     - r12 position (um)
+     - ``rel12`` position (um)
    * - north
      - ``reg_wdata[31:0]``, ``reg_addr[11:0]``, ``reg_req``, ``reg_we``,
        ``reg_rst_n``, ``reg_ack``, ``reg_clk``, ``reg_rdata[31:0]``
      - M5, M7
-     - x 48.66 to 83.24
+     - x 48.66 to 79.69
    * - north
      - ``bs_data[31:0]``, ``bs_valid``, ``bs_ready``
      - M7
@@ -275,28 +282,28 @@ die's lower-left corner in the abstract LEF.
    * - west
      - ``rf_data[127:0]``
      - M4, M6
-     - y 87.18 to 95.92
+     - y 87.18 to 96.01
    * - west
      - ``rf_ready``, ``rf_valid``
      - M4
-     - y 111.66 and 112.14
+     - y 98.12 and 95.92
    * - east
      - ``px_valid``, ``px_ready``, ``px_data[0]`` to ``px_data[127]``, in
        the pin order
-     - M6
-     - y 68.75 (``px_valid``) to 52.24 (``px_data[127]``)
+     - M4
+     - y 51.56 (``px_valid``) to 39.18 (``px_data[127]``)
    * - south
      - ``scan_en``
      - M5
-     - x 5.96
+     - x 7.69
    * - south
      - ``scan_in[7:0]``, ``scan_out[7:0]``
      - M5, M7
-     - x 23.72 to 154.38
+     - x 22.86 to 164.24
    * - south
      - ``rst_n``, ``scan_mode``
-     - M5, M7
-     - x 54.73 and 56.98
+     - M7
+     - x 57.49 and 60.69
    * - south
      - ``clk``, at the middle of the edge
      - M5
@@ -343,12 +350,12 @@ fed at its nine M9 pins.
 
    * - Figure
      - Limit
-     - r12
-     - Note (r12)
+     - ``rel12``
+     - Note (``rel12``)
    * - static IR drop, ``VDD``
      - 18.9 mV
      - 17.7 mV
-     - at ``g_imem[0].u_imem.u_macro``, 2.52% of the typical corner's 0.7 V
+     - at ``g_imem[0].u_imem.u_macro``, 2.53% of the typical corner's 0.7 V
        as the sign-off states it
    * - static IR drop, ``VSS``
      - 18.9 mV
@@ -366,11 +373,12 @@ fed at its nine M9 pins.
    * - power in standard cells
      -
      - 8.8 mW
-     - 5.2 mW in the clock network, 1.5 mW in registers, 2.2 mW in logic
+     - 5.2 mW in the clock buffers and gates, 1.5 mW in registers, 2.2 mW
+       in the other cells, summed from the sign-off's power by instance
    * - length of the workload
      -
-     - 70.4 us
-     - 62,747 ``clk`` cycles
+     - 70.5 us
+     - 62,876 ``clk`` cycles
 
 Scan
 ====
@@ -394,21 +402,21 @@ order after the first global placement (specification, section Scan and clock
 gating), so their lengths and order belong to the layout. The order is in the
 netlist, and ``flow/scan_stitch.tcl`` lists it in ``scan_chains.txt`` in the
 run's results folder. The polarity below is what the scan shift simulation of
-the run's final netlist saw at each ``scan_out``, for release 1.0 (run r12) and release 1.1
-(the ECO layout ``rel_syntax``).
+the run's final netlist saw at each ``scan_out``, for release 1.0 (run r12), release 1.1
+(the ECO layout ``rel_syntax``) and release 1.2 (run ``rel12``).
 
-===== =========== ========= =================== ========= ===================
-Chain Clock       1.0 flops 1.0 at ``scan_out`` 1.1 flops 1.1 at ``scan_out``
-===== =========== ========= =================== ========= ===================
-0     ``clk``     1094      non-inverting       1094      non-inverting
-1     ``clk``     1093      inverting           1093      inverting
-2     ``clk``     1094      non-inverting       1095      inverting
-3     ``clk``     1093      inverting           1093      inverting
-4     ``clk``     1094      non-inverting       1094      non-inverting
-5     ``clk``     1093      inverting           1093      inverting
-6     ``clk``     1093      inverting           1093      inverting
-7     ``reg_clk`` 121       inverting           121       inverting
-===== =========== ========= =================== ========= ===================
+===== =========== ========= =================== ========= =================== ========= ===================
+Chain Clock       1.0 flops 1.0 at ``scan_out`` 1.1 flops 1.1 at ``scan_out`` 1.2 flops 1.2 at ``scan_out``
+===== =========== ========= =================== ========= =================== ========= ===================
+0     ``clk``     1094      non-inverting       1094      non-inverting       1095      inverting
+1     ``clk``     1093      inverting           1093      inverting           1094      non-inverting
+2     ``clk``     1094      non-inverting       1095      inverting           1094      non-inverting
+3     ``clk``     1093      inverting           1093      inverting           1095      inverting
+4     ``clk``     1094      non-inverting       1094      non-inverting       1094      non-inverting
+5     ``clk``     1093      inverting           1093      inverting           1094      non-inverting
+6     ``clk``     1093      inverting           1093      inverting           1094      non-inverting
+7     ``reg_clk`` 121       inverting           121       inverting           121       inverting
+===== =========== ========= =================== ========= =================== ========= ===================
 
 Estimates
 =========
@@ -428,35 +436,35 @@ block's worst setup path starts at an SRAM, as the table shows.
 
    * - Sign-off slack
      - Limit
-     - r12 slow (ps)
-     - r12 typical (ps)
-     - r12 fast (ps)
-     - Worst path (r12)
+     - ``rel12`` slow (ps)
+     - ``rel12`` typical (ps)
+     - ``rel12`` fast (ps)
+     - Worst path (``rel12``)
    * - setup, ``func``
      - 0
-     - +9.9
-     - +228.7
-     - +321.9
-     - slow: ``g_imem[0].u_imem.u_macro/rd_out[48]`` to
-       ``u_core.u_permute/operand_a_q[2]``, an estimate
+     - +5.4
+     - +212.8
+     - +289.9
+     - slow: ``g_imem[0].u_imem.u_macro/rd_out[20]`` to
+       ``u_core.u_permute/operand_b_q[55]``, an estimate
    * - hold, ``func``
      - 10, the margin kept for flat timing
-     - +32.9
-     - +22.0
-     - +11.3
-     - fast: ``scan_in[0]`` to the scan input of
-       ``u_ref_fill.g_entry[0].word_q[1]``, the first flop of chain 0
+     - +32.1
+     - +21.1
+     - +11.1
+     - fast: ``u_interp.b1_q[183]`` to the scan input of
+       ``u_pixel_fifo.px_data[21]``
    * - setup, ``shift``
      - 0
-     - +3356.0
-     - +3542.7
-     - +3646.9
-     -
+     - +3415.1
+     - +3580.0
+     - +3671.8
+     - slow: ``rst_n`` to ``px_valid``
    * - hold, ``shift``
      - 10
-     - +32.9
-     - +22.0
-     - +11.3
+     - +32.1
+     - +21.1
+     - +11.1
      - fast: as in ``func``
 
 The paths through the permute unit are given with the stages of the worst one
@@ -536,12 +544,10 @@ Release 1.2 is signed off on the layout of run ``rel12`` (commit
      - 65,534
      - 100,000
 
-In release 1.2 chains 0 and 3 hold 1095 flops and invert, chains 1, 2, 4, 5
-and 6 hold 1094 and do not, and chain 7 holds 121 on ``reg_clk`` and inverts,
-as the scan shift simulation of the ``rel12`` netlist saw them.
-
-The figures in the sections above this one are release 1.0's (run r12), and
-those of release 1.1 are in the next section and in the ECO's run record.
+The sections above this one give release 1.2's figures (run ``rel12``), with
+the scan chains of releases 1.0 and 1.1 beside them. Release 1.0's figures
+are in its run records (``runs/signoff.rst``), and those of release 1.1 in
+the next section and in the ECO's run record.
 
 Release 1.1
 ===========
