@@ -474,7 +474,9 @@ Release 1.2
 ===========
 
 Release 1.2 is a new layout of the repaired RTL in release 1.0's outline,
-with the same pins and pin order (specification, section Releases). It keeps
+with the same ports on the same edges and the same pin order (specification,
+section Releases); the pin placer put each port inside its edge region anew
+(section Pins). It keeps
 ``STATUS.SYNTAX`` of release 1.1. For the subsystem it changes:
 
 * a word that a sender holds on ``bs_`` or ``rf_`` with valid high through

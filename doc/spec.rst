@@ -1246,5 +1246,5 @@ Release Change
 1.2     scalar and packed registers kept through a core reset, ``xldc`` with
         an odd ``pd`` interlocked on ``(pd + 1) mod 8``, a word held on
         ``bs_`` or ``rf_`` through a core reset dropped; laid out anew from
-        synthesis in release 1.0's outline, with its pins and pin order
+        synthesis in release 1.0's outline, with its pin edges and order
 ======= ======================================================================

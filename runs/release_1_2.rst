@@ -34,8 +34,8 @@ the stall (the fetch and decode registers, every EX control flop, the reference 
 changed input with a cone of about 1,450 gates, and the ring's write enable takes the two SRAM
 address, enable and write inputs with it. A patch of that size into the core's critical logic,
 placed in the gaps of a routed layout, was judged too large for the ECO, so the release is laid
-out anew from synthesis of the patched copy, with release 1.0's flow, outline, macros, pins and
-pin order. The ECO scripts of release 1.1 stay in ``eco/`` and run at commit ``4d08736``.
+out anew from synthesis of the patched copy, with release 1.0's flow, outline, macros, pin
+regions and pin order. The ECO scripts of release 1.1 stay in ``eco/`` and run at commit ``4d08736``.
 
 A trial of the new RTL to global route (``trial13``, six threads, commit ``f0cd060``'s RTL) read
 -0.98 ps of setup and -4.37 ps of total negative slack there with no overflow, against -2.45

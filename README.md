@@ -46,7 +46,7 @@ that touch them are estimates at the slow and fast corners.
 | static IR drop | at most 3% a rail | 2.53% (17.7 mV) | met |
 | power, workload at TT | reported | 50.0 mW, of which 41.2 mW in the SRAMs | reported |
 | SLVT share | at most 35% of cells | 16.35% | met |
-| die, pins, pin order | 194.67 x 162.54 um, fixed at RTL freeze | 194.67 x 162.54 um, the pin placement of release 1.0 and `flow/pixel_pin_order.txt` | met |
+| die, pins, pin order | 194.67 x 162.54 um, fixed at RTL freeze | 194.67 x 162.54 um; every port on its planned edge and layer, the pixel pins in the order of `flow/pixel_pin_order.txt` (layout check) | met |
 | standard cells | ceiling 100,000 | 60,517 synthesized, 65,534 placed | within the ceiling |
 | permute unit paths | recorded | worst +5.4 ps, 10.4% of delay in wire, no overflow (`runs/permute_paths.txt`) | recorded |
 | transform rate, luma rate | at most 2.0 cycles a block, at least 1.0 pixel a lane a cycle | 2.000, 4.000 at 4 lanes | met |
@@ -134,7 +134,7 @@ source` lays under `build/eco/src`, with the bench patch `eco/repair_bench.patch
 the routed database as release 1.1 was, the changed cones came to 2,544 gates, against 379 for
 release 1.1, because the new destination flops feed the core's issue logic. Release 1.2 is
 therefore laid out anew from synthesis of the patched copy, with release 1.0's flow, outline,
-macros, pins and pin order, and the flow changes that its layouts asked for
+macros, pin regions and pin order, and the flow changes that its layouts asked for
 (`runs/release_1_2.rst`): a second design repair after setup repair on the global routes, with
 half of the slew limit in reserve and hold repaired again after it, which cleared `scan_en`
 branches at up to 423 ps of slew, with new permute cells put into the fence after each repair;
@@ -147,7 +147,9 @@ releases change, with three added flops.
 
 For the integrator:
 
-* no port, pin, pin order, outline or register address changes
+* no port, edge, pin order, outline or register address changes; the pin positions inside
+  each edge moved with the new placement (`doc/integration.rst`, section Pins, now gives
+  release 1.2's)
 * a word held on `bs_` or `rf_` through `rst_n` is lost; a sender offers a new word no earlier
   than the fourth `clk` edge after `rst_n` rises (interface document, Ports at a reset)
 * the interface document now gives MBOX0 to MBOX3 as cleared by a core reset, as the block has
