@@ -20,8 +20,8 @@ export SRAM_CLOCK_CELL = BUFx12_ASAP7_75t_L
 export PORT_EARLY_PS = 15
 export PORT_LATE_PS = 22
 export PORT_DELAY_CELL = BUFx2_ASAP7_75t_L
-# the delay cell's delay as the fifth release 1.2 layout read it at the slow corner (47 cells,
-# mean 23.9 ps), and the sinks of either tree clocked more than SINK_EARLY_PS ahead of its mean
+# the delay cell's delay at the slow corner on the routed layout (runs/release_1_2.rst), and the
+# sinks of either tree clocked more than SINK_EARLY_PS ahead of its mean
 export PORT_DELAY_PS = 24
 export SINK_EARLY_PS = 40
 

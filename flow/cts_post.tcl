@@ -230,9 +230,9 @@ foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endp
 }
 utl::info FLW 918 "[dict size $port_cells] port registers"
 # A delay buffer goes in only where it narrows the worst distance from the mean of the pins
-# that it moves, a clock gate counted with the flops that it drives: a port gate 23 ps ahead
-# of the mean whose flops were 3 ps after it, buffered in the fifth release 1.2 layout, put
-# those flops 31.2 ps after the mean, beyond the port window.
+# that it moves, a clock gate counted with the flops that it drives: the gate's own delay
+# spans most of the port window, so a buffer that brings an early gate's pin to the mean can
+# put its flops beyond the window.
 proc gate_latest {pin} {
   set latest {}
   set cell [get_cells -of_objects $pin]
@@ -327,9 +327,8 @@ proc buffer_early_sinks {cells sinks mean early_ps prefix {branches 0}} {
   estimate_parasitics -placement
   return [list $delayed $skipped]
 }
-# every sink of the tree, for the skew cap, and every sink that the tree builder left on a net
-# above the leaves: two packed-register clock gates on such a net came out 48.4 and 45.8 ps
-# ahead of the clk mean in the fifth release 1.2 layout, less than 40 ps by the estimate here
+# every sink of the tree, for the skew cap; a sink on a net above the leaves is a buffer level
+# early, though the placement estimate can read it less than SINK_EARLY_PS ahead
 proc sink_cells {sinks} {
   set cells [dict create]
   foreach name [dict keys $sinks] {
@@ -399,9 +398,8 @@ dict for {moved names} $moves {
   $moved connect $above
   estimate_parasitics -placement
   set undo 0
-  # A raised clock gate's own clock pin is a sink too: raised for the late heads of three scan
-  # chains in the packed registers, two gates came out 48.4 and 45.8 ps ahead of the clk mean
-  # in the fifth release 1.2 layout, the earliest sinks of its 80.9 ps skew.
+  # A raised clock gate's own clock pin is a sink too, a gate delay ahead of its flops, so the
+  # check reads it as well as the flops.
   set checked $names
   if {[string match ICG* [[[$moved getInst] getMaster] getName]]} {
     set output [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $names 0]]] -filter "direction == output"]

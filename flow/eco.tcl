@@ -192,10 +192,9 @@ foreach buffer [get_cells -quiet clkdelay*] {
 utl::info FLW 932 "$clock_swaps clock cells faster behind the delay buffers"
 
 # late clock gates
-# The packed-register gates (ICGx5 in LVT, eight flops each) clocked their flops up to 32.5 ps
-# after the clk mean at the slow corner in the fifth release 1.2 layout, the latest sinks of
-# the skew cap. A gate whose flops lie more than ECO_CLOCK_LATE_PS after its clock's mean takes
-# a faster flavour.
+# A clock gate's own delay puts its flops after the other sinks of its leaf, so the latest
+# sinks of the skew cap and the port window are gated flops. A gate whose flops lie more than
+# ECO_CLOCK_LATE_PS after its clock's mean takes a faster flavour.
 set gate_swaps 0
 set means [dict create]
 foreach clock [all_clocks] {
