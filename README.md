@@ -161,16 +161,15 @@ For the integrator:
 
 Open for release 1.2:
 
-* the second design repair keeps half of the slew limit in reserve and put 1,190 buffers on
-  632 nets in the fourth layout, because the global routes read the long `scan_en` branches up
-  to 35% short; a `scan_en` distribution built for it would cost fewer cells
+* the second design repair keeps half of the slew limit in reserve and put 1,172 buffers on
+  623 nets in run `rel12` (and 67 hold buffers after it), because the global routes read the
+  long `scan_en` branches up to 35% short; a `scan_en` distribution built for it would cost
+  fewer cells
 * the shift-mode delay cells are sized on placement parasitics with 8 ps over the margin
 * the setup margin at the slow corner is +5.4 ps, reached by the routed ECO's flavour swaps
   from -92.2 ps on the extracted routed database (+2.6 ps at global route, -31.3 ps on the
   fifth layout's routed database); what routing lengthened was not traced; the worst path is an
   SRAM read into the permute unit, which the SRAMs' typical-only views make an estimate
-* the body of `doc/integration.rst` still gives release 1.0's figures (run r12), and its
-  section Release 1.2 gives the main figures of run `rel12`
 
 ## Releases 1.0 and 1.1
 
