@@ -231,8 +231,12 @@ an empty build folder ran from synthesis to the end of the own checks in 4,769 s
 threads; detailed routing 27 minutes at 24 GB). Its tree and placement were identical, by
 checksum, to a rebuild of the same commit from the tree in the older clone, which was
 stopped at detailed routing. Global route's report read +2.6 ps of setup. The flow's ECO read
--92.2 ps of setup and +8.8 ps of hold on the extracted routed database (the fifth layout:
--31.3 ps; which paths routing lengthened was not traced) and reached +5.4 and +11.1 ps with 175 flavour swaps (3 behind the delay
+-92.2 ps of setup and +8.8 ps of hold on the extracted routed database. Its constraints leave
+``scan_en`` free at the ``clk`` period, and 97 of the 107 endpoints under 0 there were
+``scan_en`` paths to clock-gate ``SE`` pins; read afterwards in a session of the slow corner
+alone with ``constraints/func.sdc``, the same database gave -19.0 ps, 10 endpoints under 0, all
+from ``g_imem[0].u_imem.u_macro/rd_out`` into the core (the permute operand registers and
+``u_core.rs1_q[2]``). The ECO reached +5.4 and +11.1 ps with 175 flavour swaps (3 behind the delay
 buffers, 23 clock gates, 101 for setup and 48 for hold). The sign-off::
 
    PASS  slack        36 of 36 items passed, 180 s

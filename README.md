@@ -167,9 +167,13 @@ Open for release 1.2:
   fewer cells
 * the shift-mode delay cells are sized on placement parasitics with 8 ps over the margin
 * the setup margin at the slow corner is +5.4 ps, reached by the routed ECO's flavour swaps
-  from -92.2 ps on the extracted routed database (+2.6 ps at global route, -31.3 ps on the
-  fifth layout's routed database); what routing lengthened was not traced; the worst path is an
-  SRAM read into the permute unit, which the SRAMs' typical-only views make an estimate
+  from -19.0 ps in `func` on the extracted routed database (10 endpoints under 0, all from the
+  instruction memory's read data into the core); the worst path is an SRAM read into the
+  permute unit, which the SRAMs' typical-only views make an estimate
+* the flow's ECO reads setup under the flow's constraints, in which `scan_en` is free at the
+  `clk` period: it read -92.2 ps on the routed database, where 97 of its 107 endpoints
+  under 0 were `scan_en` paths to clock-gate `SE` pins, which the sign-off times only in `shift` at 10 ns,
+  and its setup passes swapped cells on those paths too
 
 ## Releases 1.0 and 1.1
 
