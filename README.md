@@ -63,9 +63,9 @@ signoff` passed: scan shift of all eight chains, the four-state reset run, the c
 both modes at every corner, the Vt mix, the permute paths, the exception report, the views read
 back, the layout check, the equivalence with release 1.0's RTL and both shift-hold readings of
 the views (+12.97 ps plain, +11.11 ps matched). With those records committed, `signoff run
-signoff/vdp.toml -D variant=rel12 --release` on the same layout ended `SIGNOFF PASS vdp: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels`, with
-the record compared (22 of 22 items).
-Release 1.2 replaces the layouts of releases 1.0 and 1.1 (section Releases 1.0 and 1.1).
+signoff/vdp.toml -D variant=rel12 --release` on the same layout ended
+`SIGNOFF PASS vdp: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels`, with the
+record compared (22 of 22 items). Release 1.2 replaces the layouts of releases 1.0 and 1.1 (section Releases 1.0 and 1.1).
 The runs are in `runs/release_1_2.rst`.
 
 Open, in `signoff/pending`:
