@@ -316,3 +316,12 @@ the same layout, with the run's records committed (``bfbbd6b``): in 573 s::
 
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS vdp: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+Commit ``614cb81`` changed only comments in ``flow/cts_post.tcl``, ``flow/cts.mk`` and
+``flow/eco.tcl``. ``make signoff FLOW_VARIANT=rel12 SIGNOFF_ARGS=--record`` in a fresh clone of
+it with an empty build folder (4,412 s) ended ``SIGNOFF PASS vdp: 28 passed`` and ``PASS
+signoff``, and left ``runs/signoff.csv``, ``runs/permute_paths.txt`` and
+``runs/exceptions.txt`` as committed. Its flow ECO logged the same figures, its final netlist
+and DEF equal run ``rel12``'s byte for byte, its SPEF differs only in the date line, and
+KLayout's layout comparison finds the two GDS files identical (they differ only in the dates
+of the cell records).

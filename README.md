@@ -65,7 +65,11 @@ back, the layout check, the equivalence with release 1.0's RTL and both shift-ho
 the views (+12.97 ps plain, +11.11 ps matched). With those records committed, `signoff run
 signoff/vdp.toml -D variant=rel12 --release` on the same layout ended
 `SIGNOFF PASS vdp: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels`, with the
-record compared (22 of 22 items). Release 1.2 replaces the layouts of releases 1.0 and 1.1 (section Releases 1.0 and 1.1).
+record compared (22 of 22 items). Commit `614cb81` changed only comments in the flow; the same
+`make signoff` in a fresh clone of it, from an empty build folder, ended `PASS signoff` again,
+wrote records equal to the committed ones, and gave the same netlist, DEF and extracted
+parasitics byte for byte (dates aside) and a GDS that KLayout's layout comparison finds
+identical. Release 1.2 replaces the layouts of releases 1.0 and 1.1 (section Releases 1.0 and 1.1).
 The runs are in `runs/release_1_2.rst`.
 
 Open, in `signoff/pending`:
