@@ -47,7 +47,9 @@ commit records the sign-off command's run on the same database.
      - release 1.2, a new layout, built from synthesis in a fresh clone by
        ``make signoff``: SIGNOFF PASS, 28 checks and the record written, and
        every own check passed; with the record committed at ``bfbbd6b``, the
-       release run SIGNOFF PASS, 29 checks with the record compared
+       release run SIGNOFF PASS, 29 checks with the record compared; a fresh
+       clone of ``614cb81`` (flow comments changed only) rebuilt the same
+       layout, SIGNOFF PASS, records equal
 
 The figures of this document are those of release 1.2, the current hand-off,
 from the run ``rel12``; release 1.1's name the run ``rel_syntax`` (section
