@@ -236,6 +236,7 @@ signoff-checks:
 	tests/scan/run.sh $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt $(SIGNOFF_CHECKS)/scan \
 	  || echo scan >> $(SIGNOFF_CHECKS)/failed
 	tests/xprop/run.sh $(RTL_DIR) $(SIGNOFF_CHECKS)/xprop || echo xprop >> $(SIGNOFF_CHECKS)/failed
+	$(MAKE) --no-print-directory release-check || echo release >> $(SIGNOFF_CHECKS)/failed
 	for mode in $(CLOCK_MODES); do for corner in $(CHECK_CORNERS); do \
 	  CLOCK_DESIGN=$(RESULTS)/6_final.odb CLOCK_SPEF=$(SPEF) CLOCK_SDC=constraints/$$mode.sdc CLOCK_MODE=$$mode \
 	  CLOCK_PORT_WINDOW_PS=$$(test $$mode = func && echo $(PORT_WINDOW_func) || echo $(PORT_WINDOW_shift)) \
@@ -260,6 +261,13 @@ signoff-checks:
 	$(if $(EXTRA_CHECKS),$(MAKE) --no-print-directory -k $(EXTRA_CHECKS) || echo $(EXTRA_CHECKS) >> $(SIGNOFF_CHECKS)/failed)
 	if [ -s $(SIGNOFF_CHECKS)/failed ]; then echo "FAIL signoff: $$(tr '\n' ' ' < $(SIGNOFF_CHECKS)/failed)"; exit 1; fi
 	echo "PASS signoff"
+
+# the first bs_ and rf_ word after a core reset, with the reset synchronizer resolving early and
+# late, in RTL simulation of the patched copy; then the same check on inputs that must fail it
+.PHONY: release-check
+release-check:
+	tests/release/run.sh $(RTL_DIR) $(SIGNOFF_CHECKS)/release
+	tests/release/faults.sh $(RTL_DIR) $(SIGNOFF_CHECKS)/release_faults
 
 # checks on a database that is already built
 CHECK_ODB ?= $(RESULTS)/3_place.odb
@@ -300,6 +308,7 @@ flow-ci: $(RESULTS)/3_place.odb
 
 ci: source
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	$(MAKE) --no-print-directory release-check
 	$(MAKE) --no-print-directory flow-ci
 
 # bench cases from the reference model

@@ -483,8 +483,10 @@ section Releases); the pin placer put each port inside its edge region anew
 
 * a word that a sender holds on ``bs_`` or ``rf_`` with valid high through
   ``rst_n`` is taken after the release and dropped, so a sender raises valid
-  for a new word no earlier than the fourth ``clk`` edge after ``rst_n`` rises
-  (interface document, section Ports at a reset);
+  for a new word so that the block first samples it high no earlier than the
+  fifth ``clk`` edge after ``rst_n`` rises; at the fourth edge the word is
+  dropped when the reset synchronizer resolves the rise late, which the
+  sender cannot see (interface document, section Ports at a reset);
 * the scalar and packed registers keep their values through every reset, and
   MBOX0 to MBOX3 read 0 after ``rst_n`` (interface document, section State
   after a reset);

@@ -474,12 +474,27 @@ FIFO.
 A sender on ``bs_`` or ``rf_`` that holds its word through a core reset
 loses it. Each of the two ports on its own discards the first word that it
 takes after the release if valid has been high since the edge at which the
-core leaves reset, which is the third edge after the pin rises (the fourth
-when the synchronizer resolves late). The word is taken as any other but is
-not written to the FIFO or the ring. A word whose valid rises at the fourth
-edge or later is taken normally. The first request posted after the reset
-therefore starts at ring word 0, and the first bit of the next stream is the
-first bit that a decode reads.
+core leaves reset. That is the third edge after ``rst_n`` rises when the
+synchronizer's first stage takes the rise at the first edge, and the fourth
+when the first stage resolves late, taking the rise one edge later. A sender
+cannot tell which of the two happened. The word is taken as any other but is
+not written to the FIFO or the ring. Counted at the edge at which the block
+first samples valid high for the word:
+
+* the fifth edge or later: the word is taken normally, whichever way the
+  synchronizer resolves;
+* the fourth edge: the word is taken normally when the synchronizer resolves
+  early, and taken and dropped when it resolves late;
+* the third edge or earlier, or valid high while ``rst_n`` is low: the word is
+  taken and dropped.
+
+A sender that starts a new stream or fill after a core reset therefore raises
+valid for its first word so that the block first samples it high no earlier
+than the fifth ``clk`` edge after ``rst_n`` rises. This costs no transfer: on
+both ports ready is first high at the fifth edge, or the sixth when the
+synchronizer resolves late, so no word is taken earlier. The first request
+posted after the reset then starts at ring word 0, and the first bit of the
+next stream is the first bit that a decode reads.
 
 On the register port the same counts apply to ``reg_rst_n`` in ``reg_clk``
 edges. From the fourth edge after ``reg_rst_n`` falls, ``reg_ack`` is low and

@@ -89,8 +89,10 @@ Weaknesses found and not mended:
   breaks the transfer rule can reach, so no test covers it
 * MBOX0 to MBOX3 after a reset are checked at the register port, not with `vget`
 * the bench sweeps the first valid edge after the release (edges 2 and 3 dropped, 4 and 5
-  taken) with the reset synchronizer resolving early; the late case of Ports at a reset cannot
-  occur in simulation
+  taken) with the reset synchronizer resolving early, since simulation always takes the rise at
+  the first edge; the late case is run only by the release check (`make release-check`), which
+  holds the synchronizer's first stage at 0 through the first edge by its RTL name, so it runs
+  on the RTL and not on the netlist, and reads the stored words inside the block
 * `eco/equivalence.sh` proves the three added flops only tied to 0 and to 1, and leaves their
   set and clear logic to the bench
 * the model constraints written next to each Liberty model (`func_CORNER.model.sdc` in the
@@ -154,8 +156,10 @@ For the integrator:
 * no port, edge, pin order, outline or register address changes; the pin positions inside
   each edge moved with the new placement (`doc/integration.rst`, section Pins, now gives
   release 1.2's)
-* a word held on `bs_` or `rf_` through `rst_n` is lost; a sender offers a new word no earlier
-  than the fourth `clk` edge after `rst_n` rises (interface document, Ports at a reset)
+* a word held on `bs_` or `rf_` through `rst_n` is lost; a sender offers a new word so that the
+  block first samples its valid high no earlier than the fifth `clk` edge after `rst_n` rises,
+  since at the fourth edge the word is dropped when the reset synchronizer resolves the rise
+  late (interface document, Ports at a reset)
 * the interface document now gives MBOX0 to MBOX3 as cleared by a core reset, as the block has
   always done, and closes six cases that it had left open
 * every view is new: the layout is rebuilt, so the netlist, the SPEF, the chains, the models and
@@ -216,12 +220,13 @@ The test command, which `.ci/run` calls:
     make ci
 
 It lays the patched copy into `build/eco/src/` (`make source`), runs `signoff run
-signoff/vdp.toml --only lock,design,bench,coverage,mutants` on it, and then the flow through
+signoff/vdp.toml --only lock,design,bench,coverage,mutants` on it, the release check (`make
+release-check`), and then the flow through
 detailed placement with the project's layout check and `signoff run --early` on the placed
 database. `make signoff FLOW_VARIANT=NAME` lays the copy, builds it to GDS and its hand-off
 views in `build/views/NAME/`, runs the whole sign-off with `signoff/vdp.toml` in both modes at
 every corner, and then the project's own checks: scan shift of every chain, four-state reset
-run, clock tree in both modes at every corner, Vt mix, permute paths
+run, the release check, clock tree in both modes at every corner, Vt mix, permute paths
 (`runs/permute_paths.txt`), exceptions (`runs/exceptions.txt`), the views read back (`make
 read-views`), the layout check, the equivalence with release 1.0's RTL (`make equivalence`)
 and both readings of shift-mode hold from the views (`make shift-hold`).
@@ -240,7 +245,7 @@ threshold flavours on the extracted routed database, so that no wire moves.
 | `rtl/` | release 1.0's SystemVerilog, one module per file, locked |
 | `tb/` | release 1.0's self-checking testbench, its notes and the SRAM models, locked |
 | `model/` | assembler, instruction-set model, H.264 tables and reference functions |
-| `tests/` | generated cases, the four-state reset run and the scan shift run |
+| `tests/` | generated cases, the four-state reset run, the release check and the scan shift run |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | flow settings and hooks, the pixel pin order |
 | `scripts/` | the project's own checks and reports |
