@@ -325,3 +325,42 @@ signoff``, and left ``runs/signoff.csv``, ``runs/permute_paths.txt`` and
 and DEF equal run ``rel12``'s byte for byte, its SPEF differs only in the date line, and
 KLayout's layout comparison finds the two GDS files identical (they differ only in the dates
 of the cell records).
+
+Ports at a reset, late resolution
+---------------------------------
+
+Release 1.2's documents first told a sender on ``bs_`` or ``rf_`` to raise valid for a new word
+no earlier than the fourth ``clk`` edge after ``rst_n`` rises. That holds only when the reset
+synchronizer's first stage takes the rise at the first edge. When it resolves late, the core
+leaves reset at the fourth edge, the discard flag is set at that edge, and a word whose valid is
+first high there is taken and dropped. The RTL was not changed; the interface document (section
+Ports at a reset), the integration notes (section Release 1.2) and the README now give the fifth
+edge, and the three cases.
+
+Simulation always takes the rise at the first edge, so the bench sees only the early case. The
+release check (``tests/release/vdp_release_tb.sv``, ``make release-check``) runs the patched
+copy's RTL in Icarus and makes the late case by holding ``u_core_reset_sync.stage1_q`` at 0
+through the first edge after the rise. For each port, with valid from before the rise and from
+edges 1 to 7, and each resolution, it checks the edge at which the core leaves reset (3, or 4
+late), that ready is first high two edges later and no transfer completes at the first three
+edges, and the number of words stored (the bitstream FIFO's writes, the ring's word count).
+``tests/release/faults.sh`` then runs it on release 1.0's RTL, which has no discard flags, and
+on the patched copy with each port's discard flag never set (``eco/faults/held_stream_word.patch``,
+``eco/faults/held_fill_word.patch``); the check must fail on each. ``make source`` and ``make
+release-check`` in a fresh clone of commit ``3b54d08`` (output in ``runs/release_check.txt``)::
+
+   bs_ word, valid from edge 4, early resolution      core leaves reset at edge 3, ready first at edge 5, taken at edge 5, kept
+   bs_ word, valid from edge 4, late resolution       core leaves reset at edge 4, ready first at edge 6, taken at edge 6, dropped
+   bs_ word, valid from edge 5, late resolution       core leaves reset at edge 4, ready first at edge 6, taken at edge 6, kept
+   rf_ word, valid from edge 4, late resolution       core leaves reset at edge 4, ready first at edge 6, taken at edge 6, dropped
+   rf_ word, valid from edge 5, late resolution       core leaves reset at edge 4, ready first at edge 6, taken at edge 6, kept
+   PASS release
+   PASS release faults: release_1_0 fails the check (19 FAIL lines)
+   PASS release faults: held_stream_word fails the check (10 FAIL lines)
+   PASS release faults: held_fill_word fails the check (10 FAIL lines)
+   PASS release faults
+
+The check reads only the RTL and changes no input of the layout or the sign-off, so run
+``rel12``'s records stand. It was not part of that run's ``make signoff``; later runs call it
+from ``make signoff-checks``, and ``make ci`` calls it. It names a flop and two counters of the
+RTL, so it does not run on the netlist.

@@ -70,7 +70,11 @@ record compared (22 of 22 items). Commit `614cb81` changed only comments in the 
 wrote records equal to the committed ones, and gave the same netlist, DEF and extracted
 parasitics byte for byte (dates aside) and a GDS that KLayout's layout comparison finds
 identical. Release 1.2 replaces the layouts of releases 1.0 and 1.1 (section Releases 1.0 and 1.1).
-The runs are in `runs/release_1_2.rst`.
+The runs are in `runs/release_1_2.rst`. The release check (`make release-check`: the first
+`bs_` and `rf_` word after a core reset, with the reset synchronizer resolving early and late)
+came after that sign-off with the corrected sender rule of Ports at a reset; it reads only the
+RTL, changes no input of the layout or the sign-off, and passed, failing as it must on its three
+bad inputs, in a fresh clone of commit `3b54d08` (`runs/release_check.txt`).
 
 Open, in `signoff/pending`:
 
