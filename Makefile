@@ -227,12 +227,15 @@ signoff: source
 	$(MAKE) --no-print-directory signoff-checks
 
 SIGNOFF_DEFINES ?= -D variant=$(FLOW_VARIANT)
+# The sign-off's faults check builds a bench for each planted fault at once; on all 15 cores of a
+# 48 GB machine those builds ran out of memory, so the sign-off gets eight cores.
+SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff-checks
 signoff-checks:
 	mkdir -p $(SIGNOFF_CHECKS)
 	rm -f $(SIGNOFF_CHECKS)/failed
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DEFINES) $(SIGNOFF_ARGS) || echo signoff >> $(SIGNOFF_CHECKS)/failed
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DEFINES) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || echo signoff >> $(SIGNOFF_CHECKS)/failed
 	tests/scan/run.sh $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt $(SIGNOFF_CHECKS)/scan \
 	  || echo scan >> $(SIGNOFF_CHECKS)/failed
 	tests/xprop/run.sh $(RTL_DIR) $(SIGNOFF_CHECKS)/xprop || echo xprop >> $(SIGNOFF_CHECKS)/failed
@@ -307,7 +310,7 @@ flow-ci: $(RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory check-layout early CHECK_ODB=$<
 
 ci: source
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants
 	$(MAKE) --no-print-directory release-check
 	$(MAKE) --no-print-directory flow-ci
 

@@ -1,7 +1,8 @@
 #!/bin/bash
 # usage: tests/release/faults.sh [patched_rtl_dir] [work_dir]
 # The release check must fail on each bad input: release 1.0's RTL, which has no discard flags,
-# and the patched copy with each port's discard flag never set (eco/faults/held_*_word.patch).
+# the patched copy with each port's discard flag never set (eco/faults/held_*_word.patch), and
+# the patched copy with the flags cleared only by a taken word (discard_clear_on_take.patch).
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=$(realpath "${1:-$root/build/eco/src/rtl}")
@@ -29,11 +30,15 @@ expect_fail() {
 }
 
 expect_fail release_1_0 "$root/rtl"
-for fault in held_stream_word held_fill_word; do
+# fault name, patch, path components to strip
+for entry in "held_stream_word eco/faults/held_stream_word.patch 5" \
+             "held_fill_word eco/faults/held_fill_word.patch 5" \
+             "discard_clear_on_take tests/release/discard_clear_on_take.patch 1"; do
+  read -r fault patch_file strip <<<"$entry"
   mkdir -p "$work/$fault.src"
   cp "$rtl"/*.sv "$work/$fault.src/"
-  if ! patch -s -p5 -d "$work/$fault.src" <"$root/eco/faults/$fault.patch"; then
-    echo "FAIL release faults: $fault.patch does not apply"
+  if ! patch -s -p"$strip" -d "$work/$fault.src" <"$root/$patch_file"; then
+    echo "FAIL release faults: $patch_file does not apply"
     failures=$((failures + 1))
     continue
   fi

@@ -6,7 +6,8 @@
 // Rule under test (interface document, Ports at a reset): the core leaves reset at the third
 // clk edge after rst_n rises, or at the fourth when the synchronizer's first stage resolves the
 // rise late. A port discards the first word that it takes after the release if valid has been
-// high since that edge. A word whose valid is first high at a later edge is taken normally. No
+// high since that edge. A word whose valid is first high at a later edge is taken normally, and
+// so is one offered after a valid that was high at that edge has fallen without a transfer. No
 // transfer completes at the first three edges, and on both ports ready is first high two edges
 // after the core leaves reset.
 //
@@ -90,7 +91,10 @@ module vdp_release_tb;
   endfunction
 
   // One case. rise_edge 0 raises valid while rst_n is still low; otherwise valid is first high
-  // at that edge after the pin rises. Edge k is the k-th rising clk edge after the rise.
+  // at that edge after the pin rises. rise_edge -1 raises valid while rst_n is low, drops it for
+  // edges 5 and 6 without a transfer (which the transfer rules do not allow), and raises it again
+  // for a new word from edge 7: valid has then not been high since the release, so the new word
+  // is kept. Edge k is the k-th rising clk edge after the rise.
   task automatic release_case(input bit fill, input bit late, input int rise_edge);
     string what;
     int    release_edge;
@@ -104,11 +108,13 @@ module vdp_release_tb;
 
     if (rise_edge == 0)
       from = "before the rise";
+    else if (rise_edge < 0)
+      from = "before the rise, low at edges 5 and 6";
     else
       from = $sformatf("edge %0d", rise_edge);
     what = $sformatf("%s word, valid from %s, %s resolution", port_name(fill), from,
                      resolution_name(late));
-    expect_kept = rise_edge > (late ? 4 : 3);
+    expect_kept = rise_edge < 0 || rise_edge > (late ? 4 : 3);
 
     // core reset: the pin falls a quarter period after an edge and stays low for eight edges
     @(posedge clk);
@@ -117,7 +123,7 @@ module vdp_release_tb;
     repeat (8) @(posedge clk);
     stored_before = fill ? int'(dut.u_ref_fill.count_q) : bs_stored;
     #(QuarterNs);
-    if (rise_edge == 0) begin
+    if (rise_edge <= 0) begin
       if (fill) begin
         rf_valid = 1;
         rf_data = {4{32'hF111_0000 | 32'(rise_edge)}};
@@ -142,10 +148,15 @@ module vdp_release_tb;
     release_edge = 0;
     first_ready_edge = 0;
     taken_edge = 0;
-    offered = rise_edge == 0;
+    offered = rise_edge <= 0;
     for (int k = 1; k <= CaseEdges; k++) begin
       // the inputs for edge k change a quarter period after edge k-1
-      if (k == rise_edge) begin
+      if (rise_edge < 0 && k == 5) begin
+        offered = 0;
+        rf_valid = 0;
+        bs_valid = 0;
+      end
+      if (k == rise_edge || (rise_edge < 0 && k == 7)) begin
         offered = 1;
         if (fill) begin
           rf_valid = 1;
@@ -197,7 +208,7 @@ module vdp_release_tb;
     repeat (20) @(posedge clk);
     for (int fill = 0; fill <= 1; fill++)
       for (int late = 0; late <= 1; late++)
-        for (int rise_edge = 0; rise_edge <= LastRiseEdge; rise_edge++)
+        for (int rise_edge = -1; rise_edge <= LastRiseEdge; rise_edge++)
           release_case(fill[0], late[0], rise_edge);
     if (failures == 0) begin
       $display("PASS release");

@@ -84,13 +84,18 @@ Open, in `signoff/pending`:
 
 Weaknesses found and not mended:
 
-* a second mutant draw (`--seed 2`) left five survivors in release 1.0 logic, which have no
-  better test yet: 21 and 25 in the transform unit, 23 (`u_reg_reset_to_core.stage3_q` stuck
-  at 1, so no test sees the core side of the bridge held idle by `reg_rst_n`), 90 in
-  `id_valid_q` and 92 on the permute unit's operand gate enable; the sign-off's own draw passes
-  its bars
+* a second mutant draw (`--seed 2`) had left five survivors in release 1.0 logic; the bench's
+  cases `xform_values` (the transform at every qP % 6 and at qP / 6 from 0 to 8) and
+  `halt_shadow` (instructions behind an `ecall` or `ebreak`) now catch 21, 25 and 90, and two
+  survive: 23 (`u_reg_reset_to_core.stage3_q` stuck at 1, which changes only whether a request
+  abandoned by `reg_rst_n` takes effect, which the interface document leaves open) and 92 (the
+  permute unit's operand gate held open, which loads operands that no state then takes). The
+  bench notes of the patched copy (`tb/README.md`, section Mutants 23 and 92 of a second draw)
+  give the reasons, read from the RTL; no proof or lockstep simulation of the two was run. The
+  sign-off's own draw passes its bars
 * the discard flag of each port is also cleared when valid falls, which only a sender that
-  breaks the transfer rule can reach, so no test covers it
+  breaks the transfer rule can reach; only the release check runs that case (valid held through
+  the reset, dropped without a transfer and raised again for a word that is kept), on the RTL
 * MBOX0 to MBOX3 after a reset are checked at the register port, not with `vget`
 * the bench sweeps the first valid edge after the release (edges 2 and 3 dropped, 4 and 5
   taken) with the reset synchronizer resolving early, since simulation always takes the rise at
