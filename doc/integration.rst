@@ -49,7 +49,9 @@ commit records the sign-off command's run on the same database.
        every own check passed; with the record committed at ``bfbbd6b``, the
        release run SIGNOFF PASS, 29 checks with the record compared; a fresh
        clone of ``614cb81`` (flow comments changed only) rebuilt the same
-       layout, SIGNOFF PASS, records equal
+       layout, SIGNOFF PASS, records equal; at ``cfd0da2``, with two bench
+       cases added, the same layout signed off again: SIGNOFF PASS, 28
+       checks, records equal, and the release run SIGNOFF PASS, 29
 
 The figures of this document are those of release 1.2, the current hand-off,
 from the run ``rel12``; release 1.1's name the run ``rel_syntax`` (section

@@ -344,9 +344,13 @@ through the first edge after the rise. For each port, with valid from before the
 edges 1 to 7, and each resolution, it checks the edge at which the core leaves reset (3, or 4
 late), that ready is first high two edges later and no transfer completes at the first three
 edges, and the number of words stored (the bitstream FIFO's writes, the ring's word count).
-``tests/release/faults.sh`` then runs it on release 1.0's RTL, which has no discard flags, and
-on the patched copy with each port's discard flag never set (``eco/faults/held_stream_word.patch``,
-``eco/faults/held_fill_word.patch``); the check must fail on each. ``make source`` and ``make
+Since commit ``881ad3a`` it also holds valid through the reset, drops it for edges 5 and 6
+without a transfer, which the transfer rules do not allow, and raises it again from edge 7: the
+new word is kept, because valid has not been high since the release.
+``tests/release/faults.sh`` then runs it on release 1.0's RTL, which has no discard flags, on
+the patched copy with each port's discard flag never set (``eco/faults/held_stream_word.patch``,
+``eco/faults/held_fill_word.patch``), and, since ``881ad3a``, with the flags cleared only by a
+taken word (``tests/release/discard_clear_on_take.patch``); the check must fail on each. ``make source`` and ``make
 release-check`` in a fresh clone of commit ``3b54d08`` (output in ``runs/release_check.txt``)::
 
    bs_ word, valid from edge 4, early resolution      core leaves reset at edge 3, ready first at edge 5, taken at edge 5, kept
@@ -364,3 +368,56 @@ The check reads only the RTL and changes no input of the layout or the sign-off,
 ``rel12``'s records stand. It was not part of that run's ``make signoff``; later runs call it
 from ``make signoff-checks``, and ``make ci`` calls it. It names a flop and two counters of the
 RTL, so it does not run on the netlist.
+
+Bench of release 1.2: a second mutant draw
+------------------------------------------
+
+``signoff run signoff/vdp.toml --only mutants --seed 2`` draws 50 mutants other than the
+sign-off's. On release 1.2's bench five survived, all in release 1.0 logic: 21 (a bit of the
+third scale term in dequantizer lane 4), 25 (bit 3 of the odd input of a Hadamard butterfly), 23
+(``u_reg_reset_to_core.stage3_q`` stuck at 1), 90 (``id_valid_q`` loaded with 1 outside a
+redirect) and 92 (the permute unit's operand gate held open). Read from the RTL: 21 shows only
+in an ``xldc`` at a qP under 6, where nothing is shifted; 25 only where a DC transform's
+dequantized input has bit 3 set, which needs qP / 6 of 3 or less (of exactly 3, an odd scale
+factor), and no case ran a DC transform at such a qP; 90 lets the instructions behind an
+``ecall`` or ``ebreak`` issue while the halt drains, and no case looked at what they change.
+
+Commit ``cfd0da2`` adds two cases to the bench patch, both in ``test=isa``, from the patched
+generator: ``xform_values`` decodes a luma DC, a chroma DC and a 4x4 block at 20 qPs (every qP %
+6, qP / 6 from 0 to 8) and sends out ``xldc``, ``xcdc`` and ``xrec``; ``halt_shadow`` ends each
+of three steps in an ``ecall`` or ``ebreak`` with two register writes, a store, a ``pxout`` and
+a jump behind it, and the next step sends the registers and the memory word out. The other cases
+are generated unchanged. The same draw on the patched copy then caught 21, 25 and 90 in
+``test=isa``; 23 and 92 survive. The bench notes of the patched copy (``tb/README.md``, section
+Mutants 23 and 92 of a second draw) give why no run written from the specification can catch
+them: 23 changes only whether a register-port request abandoned by ``reg_rst_n`` takes effect,
+which the interface document leaves open, and 92 loads operands in cycles in which no state
+takes them. Those reasons were read from the RTL; no proof or lockstep simulation of the two was
+run.
+
+The bench is an input of the sign-off, so ``make signoff FLOW_VARIANT=rel12
+SIGNOFF_ARGS="--record -j 8"`` ran in the clone of run ``rel12-r`` fast-forwarded to
+``cfd0da2``. No stage input had changed, so the flow rebuilt nothing and the sign-off and every
+own check ran on release 1.2's layout (1,567 s)::
+
+   PASS  bench        16 of 16 items passed, 511 s
+   PASS  coverage     3 of 3 items passed, 454 s
+   PASS  gatesim      24 of 24 items passed, 726 s
+   PASS  mutants      2 of 2 items passed, 813 s
+   PASS  faults       10 of 10 items passed, 180 s
+   SIGNOFF PASS vdp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+   ...
+   PASS signoff
+
+The records it wrote (``runs/signoff.csv``, ``runs/permute_paths.txt``, ``runs/exceptions.txt``)
+equal the committed ones: coverage stays at 100% of lines and 99.79% of branches, and the
+sign-off's own draw at 30 of 30 and 19 of 20. A first try of the same run with the sign-off on
+all 15 cores was killed by the kernel for want of memory during the faults check, which builds
+a bench for each planted fault at once (about 3.7 GB each); the Makefile now gives the sign-off
+eight cores (``SIGNOFF_JOBS``).
+
+``signoff run signoff/vdp.toml -D variant=rel12 --release -j 8 --out build/signoff/vdp_release``
+on the same layout at ``cfd0da2`` (932 s)::
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS vdp: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels

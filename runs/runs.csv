@@ -28,3 +28,4 @@ rel12-4,release 1.2 (patched copy),6_final,,192.5x160.4,48.0,7.3,0.0,0,,-5.9,,0,
 rel12-5,release 1.2 (patched copy),6_final,65591,192.5x160.4,48.0,9.5,0.0,0,,11.0,,0,0,9180.8,fifth layout: rebuilt from global route at ea82cc9 with hold repaired after the second design repair; make signoff: SIGNOFF PASS vdp 28 passed; own checks FAIL on clk skew 80.9 ps and 8 px_data port registers at +31.2 ps (slow corner) and 107 permute cells outside the fence; shift hold from the views +12.86 ps plain and +11.00 matched
 rel12,release 1.2 (patched copy),6_final,65534,192.5x160.4,48.0,5.4,0.0,0,,11.1,,0,0,9175.2,sixth layout: make signoff from an empty build folder at e57ad17 (4769 s from synthesis); SIGNOFF PASS vdp 28 passed; every own check passed (slow corner: clk skew 63.0 ps; worst port register -24.3 ps); shift hold from the views +12.97 ps plain and +11.11 matched
 rel12-r,release 1.2 (patched copy),6_final,65534,192.5x160.4,48.0,5.4,0.0,0,,11.1,,0,0,9175.2,make signoff from an empty build folder at 614cb81 (flow comments changed only; 4412 s): SIGNOFF PASS vdp 28 passed; every own check passed; records equal to rel12; netlist and DEF equal byte for byte; GDS identical by KLayout layout comparison
+rel12-b,release 1.2 (patched copy),6_final,65534,192.5x160.4,48.0,5.4,0.0,0,,11.1,,0,0,9175.2,make signoff with --record and -j 8 at cfd0da2 (bench cases xform_values and halt_shadow added) on the layout of rel12-r; no stage rebuilt (1567 s): SIGNOFF PASS vdp 28 passed; every own check passed; records equal to rel12; --release SIGNOFF PASS vdp 29 passed

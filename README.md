@@ -73,8 +73,14 @@ identical. Release 1.2 replaces the layouts of releases 1.0 and 1.1 (section Rel
 The runs are in `runs/release_1_2.rst`. The release check (`make release-check`: the first
 `bs_` and `rf_` word after a core reset, with the reset synchronizer resolving early and late)
 came after that sign-off with the corrected sender rule of Ports at a reset; it reads only the
-RTL, changes no input of the layout or the sign-off, and passed, failing as it must on its three
-bad inputs, in a fresh clone of commit `3b54d08` (`runs/release_check.txt`).
+RTL, changes no input of the layout or the sign-off, and passed, failing as it must on each of
+its bad inputs (`runs/release_check.txt`). The bench of release 1.2 then gained two cases,
+`xform_values` and `halt_shadow` (commit `cfd0da2`). The bench is an input of the sign-off, so
+`make signoff FLOW_VARIANT=rel12 SIGNOFF_ARGS="--record -j 8"` ran again at `cfd0da2` on run
+`rel12`'s layout, which it left unchanged: `SIGNOFF PASS vdp: 28 passed`, `PASS signoff` with
+every own check, and records equal to the committed ones; `signoff run signoff/vdp.toml -D
+variant=rel12 --release` then ended `SIGNOFF PASS vdp: 29 passed`, with the record compared
+(22 of 22). The figures above hold for that commit too.
 
 Open, in `signoff/pending`:
 
