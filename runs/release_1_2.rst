@@ -350,24 +350,29 @@ new word is kept, because valid has not been high since the release.
 ``tests/release/faults.sh`` then runs it on release 1.0's RTL, which has no discard flags, on
 the patched copy with each port's discard flag never set (``eco/faults/held_stream_word.patch``,
 ``eco/faults/held_fill_word.patch``), and, since ``881ad3a``, with the flags cleared only by a
-taken word (``tests/release/discard_clear_on_take.patch``); the check must fail on each. ``make source`` and ``make
-release-check`` in a fresh clone of commit ``3b54d08`` (output in ``runs/release_check.txt``)::
+taken word (``tests/release/discard_clear_on_take.patch``); the check must fail on each. ``make
+source`` and ``make release-check`` in a fresh clone of commit ``5e92f04`` (output in
+``runs/release_check.txt``; a run at ``3b54d08``, before the dropped-valid case and the third
+bad input, gave the same lines for the cases that it had)::
 
    bs_ word, valid from edge 4, early resolution      core leaves reset at edge 3, ready first at edge 5, taken at edge 5, kept
    bs_ word, valid from edge 4, late resolution       core leaves reset at edge 4, ready first at edge 6, taken at edge 6, dropped
    bs_ word, valid from edge 5, late resolution       core leaves reset at edge 4, ready first at edge 6, taken at edge 6, kept
    rf_ word, valid from edge 4, late resolution       core leaves reset at edge 4, ready first at edge 6, taken at edge 6, dropped
    rf_ word, valid from edge 5, late resolution       core leaves reset at edge 4, ready first at edge 6, taken at edge 6, kept
+   rf_ word, valid from before the rise, low at edges 5 and 6, late resolution core leaves reset at edge 4, ready first at edge 6, taken at edge 7, kept
    PASS release
    PASS release faults: release_1_0 fails the check (19 FAIL lines)
    PASS release faults: held_stream_word fails the check (10 FAIL lines)
    PASS release faults: held_fill_word fails the check (10 FAIL lines)
+   PASS release faults: discard_clear_on_take fails the check (19 FAIL lines)
    PASS release faults
 
 The check reads only the RTL and changes no input of the layout or the sign-off, so run
-``rel12``'s records stand. It was not part of that run's ``make signoff``; later runs call it
-from ``make signoff-checks``, and ``make ci`` calls it. It names a flop and two counters of the
-RTL, so it does not run on the netlist.
+``rel12``'s records stand. It was not part of that run's ``make signoff``; ``make
+signoff-checks`` calls it since, and so does ``make ci``, and the sign-off at ``cfd0da2``
+(section Bench of release 1.2: a second mutant draw) ran it in its form before ``881ad3a``. It
+names a flop and two counters of the RTL, so it does not run on the netlist.
 
 Bench of release 1.2: a second mutant draw
 ------------------------------------------
