@@ -236,16 +236,17 @@ The test command, which `.ci/run` calls:
 
 It lays the patched copy into `build/eco/src/` (`make source`), runs `signoff run
 signoff/vdp.toml --only lock,design,bench,coverage,mutants` on it, the release check (`make
-release-check`), and then the flow through
-detailed placement with the project's layout check and `signoff run --early` on the placed
-database. `make signoff FLOW_VARIANT=NAME` lays the copy, builds it to GDS and its hand-off
+release-check`), and then the flow through detailed placement with the project's layout check
+and `signoff run --early` on the placed database. `make signoff FLOW_VARIANT=NAME` lays the copy, builds it to GDS and its hand-off
 views in `build/views/NAME/`, runs the whole sign-off with `signoff/vdp.toml` in both modes at
 every corner, and then the project's own checks: scan shift of every chain, four-state reset
 run, the release check, clock tree in both modes at every corner, Vt mix, permute paths
 (`runs/permute_paths.txt`), exceptions (`runs/exceptions.txt`), the views read back (`make
 read-views`), the layout check, the equivalence with release 1.0's RTL (`make equivalence`)
 and both readings of shift-mode hold from the views (`make shift-hold`).
-`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
+`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make ci` and `make signoff` give `signoff
+run` eight cores (`SIGNOFF_JOBS`), since on all 15 its faults check ran this 48 GB machine out
+of memory.
 
 Other targets: `make model` regenerates release 1.0's `tests/cases/` from the reference model
 (the cases of the patches are in the patches, from the patched generator), `make synth`,
